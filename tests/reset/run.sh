@@ -1,0 +1,56 @@
+#!/bin/bash
+# Reset runs of the testbenches from random register states in the simulator.
+# Every run must end in BENCH PASS with a zero exit code.
+set -u
+cd "$(dirname "$0")/../.." || exit 1
+
+SIM=${POPPY:-poppy}
+SEEDS=${SEEDS:-"11 12 13"}
+OUT=build/tb/reset
+PERIOD_NS=0.943
+mkdir -p "$OUT"
+
+top_rtl=$(python3 flow/rtl_files.py ssc_top rtl/*.sv) || exit 1
+slice_rtl=$(python3 flow/rtl_files.py ssc_slice rtl/*.sv) || exit 1
+models="model/ssc_ref_pkg.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv"
+
+# BENCH, DUT, TEST, RTL
+runs=(
+  "ssc_top_tb ssc_top reset_core top"
+  "ssc_top_tb ssc_top reset_apb top"
+  "ssc_top_tb ssc_top reset_both top"
+  "ssc_slice_tb ssc_slice reset slice"
+)
+
+failed=0
+for seed in $SEEDS; do
+  for run in "${runs[@]}"; do
+    read -r bench dut test level <<< "$run"
+    if [ "$level" = top ]; then rtl=$top_rtl; else rtl=$slice_rtl; fi
+    log=$OUT/$test.$seed.log
+    start=$(date +%s)
+    timeout 600 "$SIM" sim --timescale 1ns/1ps --top "$bench" --seed "$seed" \
+      --two-state=random:"$seed" --two-state-module "$dut" \
+      $models $rtl "tb/$bench.sv" \
+      +test="$test" +seed="$seed" +period_ns="$PERIOD_NS" > "$log" 2>&1
+    code=$?
+    seconds=$(( $(date +%s) - start ))
+
+    # The bench's own verdict must be its last line, and the simulator's exit clean.
+    verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
+    last=$(grep -v '^\s*$' "$log" | tail -n 1)
+    if [ "$code" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+      echo "PASS $bench $test seed $seed (${seconds} s)"
+    else
+      failed=$((failed + 1))
+      echo "FAIL $bench $test seed $seed: exit $code, ${verdict:-no verdict} (${seconds} s), log $log"
+      { grep '^FAIL' "$log" | head -n 5; grep -E '^(ERROR|%Error)' "$log" | head -n 3; } | sed 's/^/  /'
+    fi
+  done
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "reset runs: $failed failed"
+  exit 1
+fi
+echo "reset runs: all passed"
