@@ -242,8 +242,8 @@ takes it                                        element searched before that edg
                                                 in element order either way.
 A read and a write of one staging macro         Never issued. A hit that would need such a read forwards the
 address in one cycle                            previous element's accumulated mask instead.
-Mask read port wanted by a hit and by the drain The drain wins. The hit's line is marked and its full test is
-                                                repeated when the port is free.
+Mask read port wanted by a hit and by the drain The drain wins. If the line could now be full, it is marked and
+                                                its full test is repeated when the port is free.
 Flush request and a valid beat at one edge      The beat is accepted and belongs to the flush.
 A second flush before ``elem_flush_done`` falls Taken after it falls.
 APB access during a core reset                  Completes normally. A TIMEOUT write reaches the core after the
@@ -296,4 +296,4 @@ than the cycle after the last element that it flushes, and stays high
 until the top ends the flush. ``ctl_flush_done`` is high while
 ``ctl_flush_req`` is high and the slice is empty (no element in the
 queue or the pipeline, no staged line and no beat waiting at L2). It
-falls in the cycle after ``ctl_flush_req`` falls.
+falls at the first edge after ``ctl_flush_req`` falls.

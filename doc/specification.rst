@@ -171,8 +171,10 @@ more wrap.
 Clock gates. CAM entries, line state, ingress entries and the drain's
 beat-1 buffer are behind clock gates (``ssc_cg``, with the test enable
 on ``scan_en``). Each macro clock pin has its own gate, enabled by that
-port's enable. Every gate is forced open while its domain is in reset,
-so gated state sees the synchronous reset.
+port's enable. Every gate in front of registers is forced open while
+its domain is in reset, so gated state sees the synchronous reset. The
+macro gates are not, since a macro holds no state that a reset must
+clear and its enables are low in reset.
 
 Clocks and resets
 -----------------

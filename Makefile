@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# SETTINGS
+THREADS ?= 8
+LINES ?= 64
+BUILD ?= build
+CONSTRAINTS ?= constraints
+
+SLICE_DIR := $(BUILD)/ssc_slice
+TOP_DIR := $(BUILD)/ssc_top
+EQ_DIR := $(BUILD)/eqcheck
+
+# SOURCES
+# The files that each level's top reaches through the names it uses
+SLICE_RTL := $(shell python3 flow/rtl_files.py ssc_slice $(wildcard rtl/*.sv))
+TOP_RTL := $(shell python3 flow/rtl_files.py ssc_top $(wildcard rtl/*.sv) 2>/dev/null)
+PORT_HELPER := /opt/signoff/sdc.tcl
+
+# Timing view and abstract of the placed slice, once the layout flow has them
+SLICE_VIEW_LIB ?= $(SLICE_DIR)/views/ssc_slice_SS.lib
+SLICE_VIEW_LEF ?= $(SLICE_DIR)/views/ssc_slice.lef
+TOP_VIEWS = $(wildcard $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF))
+
+# SIGNATURES
+# Each stage depends on a signature file that holds the settings and the
+# sha256 of every input. It is rewritten only when that content changes, so
+# a file that was touched but not changed rebuilds nothing.
+# $(call signature,FILES,WORDS)
+define signature
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach word,$(2),'$(word)'); sha256sum $(1) /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/layout.mk
+-include model/Makefile.inc
+
+# SYNTHESIS
+# $(call synthesis_stage,LEVEL,OUT,VARIANT,RTL,VIEWS)
+define synthesis_stage
+$(2)/1_synth.sig: FORCE
+	$$(call signature,$(4) $(CONSTRAINTS)/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(PORT_HELPER) $(5) $(SYNTH_KIT),\
+		level=$(1) variant=$(3) lines=$(LINES) $(TOOL_VERSIONS))
+
+$(2)/1_synth.v: $(2)/1_synth.sig
+	@test -n '$(4)' || { echo "no RTL reaches $(1)"; exit 1; }
+	@rm -f $$@
+	@echo "synthesis of $(1), $(3)$(if $(filter ssc_top,$(1)),$(if $(5),, with the slice as a black box)), into $(2)"
+	@$$(call synthesize,$(1),$(2),$(3),$(4),$(filter %.lib,$(5)),$(filter %.lef,$(5))) \
+		> $(2)/1_synth.log 2>&1 || { tail -n 40 $(2)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(2)/1_synth.log
+	@cat $(2)/1_synth_counts.txt
+endef
+
+$(eval $(call synthesis_stage,ssc_slice,$(SLICE_DIR),normal,$(SLICE_RTL),))
+$(eval $(call synthesis_stage,ssc_slice,$(SLICE_DIR)/kitupdate,kitupdate,$(SLICE_RTL),))
+$(eval $(call synthesis_stage,ssc_top,$(TOP_DIR),normal,$(TOP_RTL),$(TOP_VIEWS)))
+$(eval $(call synthesis_stage,ssc_top,$(TOP_DIR)/kitupdate,kitupdate,$(TOP_RTL),$(TOP_VIEWS)))
+
+.PHONY: synth-slice synth-top synth-slice-kitupdate synth-top-kitupdate
+synth-slice: $(SLICE_DIR)/1_synth.v
+synth-top: $(TOP_DIR)/1_synth.v
+synth-slice-kitupdate: $(SLICE_DIR)/kitupdate/1_synth.v
+synth-top-kitupdate: $(TOP_DIR)/kitupdate/1_synth.v
+
+# EQUIVALENCE
+# The slice's netlist against its RTL, with the scan enable held low and the
+# scan outputs taken off both sides. The layout flow's last netlist is the
+# default once that flow is present.
+ifneq ($(wildcard flow/layout.mk),)
+EQ_SLICE_NETLIST ?= $(SLICE_DIR)/7_dplace.v
+else
+EQ_SLICE_NETLIST ?= $(SLICE_DIR)/1_synth.v
+endif
+
+# $(call equivalence_stage,NAME,NETLIST)
+define equivalence_stage
+$(EQ_DIR)/$(1)/job.sig: FORCE
+	$$(call signature,$(2) $(SLICE_DIR)/1_synth.v $(SLICE_RTL) $(EQ_INPUTS),\
+		lines=$(LINES) $(EQ_WORDS) $(TOOL_VERSIONS))
+
+$(EQ_DIR)/$(1)/pass: $(EQ_DIR)/$(1)/job.sig $(2) $(SLICE_DIR)/1_synth.v
+	@rm -f $$@
+	@echo "equivalence of $(2) against the slice RTL in $(EQ_DIR)/$(1)"
+	$$(call equivalence,ssc_slice,$(SLICE_RTL),$(2),$(SLICE_DIR)/1_synth_stages,$(EQ_DIR)/$(1))
+	@touch $$@
+endef
+
+$(eval $(call equivalence_stage,ssc_slice,$(EQ_SLICE_NETLIST)))
+$(eval $(call equivalence_stage,ssc_slice_synth,$(SLICE_DIR)/1_synth.v))
+
+.PHONY: eqcheck-slice eqcheck-slice-synth
+eqcheck-slice: $(EQ_DIR)/ssc_slice/pass
+eqcheck-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
+
+# CONSTRAINT CHECK
+# Fails on an unconstrained endpoint or a constraint that matches nothing,
+# in the synthesis log and on the placed slice. The check needs the stitched
+# chains, since a scan input that nothing drives yet is an open endpoint.
+CHECK_SLICE_ODB ?= $(SLICE_DIR)/7_dplace.odb
+
+.PHONY: check-constraints-slice
+check-constraints-slice: $(SLICE_DIR)/1_synth.v $(CHECK_SLICE_ODB)
+	$(call check_constraints,ssc_slice,$(SLICE_DIR)/1_synth.log,$(CHECK_SLICE_ODB),$(SLICE_DIR)/check_constraints)
+
+# HELP
+# Other makefiles may add their own lines with help::
+.PHONY: help
+help::
+	@echo "Targets:"
+	@echo "  synth-slice               synthesize ssc_slice into $(SLICE_DIR)/1_synth.v"
+	@echo "  synth-top                 synthesize ssc_top into $(TOP_DIR)/1_synth.v (slice as black box or view)"
+	@echo "  synth-slice-kitupdate     the slice without the cells that the kit update withdraws"
+	@echo "  synth-top-kitupdate       the top without those cells"
+	@echo "  eqcheck-slice             prove $(EQ_SLICE_NETLIST) equal to the slice RTL"
+	@echo "  eqcheck-slice-synth       prove $(SLICE_DIR)/1_synth.v equal to the slice RTL"
+	@echo "  check-constraints-slice   fail on unconstrained endpoints or constraints that match nothing"
+	@echo "  help                      this list"
+	@echo "Variables: THREADS=$(THREADS) LINES=$(LINES) BUILD=$(BUILD) CONSTRAINTS=$(CONSTRAINTS)"
+	@echo "Tools: see tools/README.rst"

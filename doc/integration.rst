@@ -1,0 +1,63 @@
+Integration notes
+=================
+
+These notes are for the core's integration team. The ports, registers
+and timing rules are in the Interface note.
+
+Clocks
+------
+
+- ``clk`` enters at the southwest corner of the die, from the core's
+  clock spine. The coalescer's own tree takes it to every register and
+  macro clock pin within the insertion limit of the specification.
+- ``pclk`` is asynchronous to ``clk`` and clocks only the APB slave and
+  its side of the crossings. It may stop while the core runs, but a
+  TIMEOUT write then does not reach the core, and error events are not
+  recorded.
+- In scan shift (``scan_en`` high) every clock runs at 10 ns.
+
+Resets
+------
+
+- Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for
+  at least 4 ``pclk`` cycles. Both are synchronized inside, in their own
+  domain.
+- The L2 banks must share ``rst_n``. A core reset drops a two-beat
+  write after beat 0, and the bank must drop it too. Each beat is a
+  complete masked write, so a bank that has taken beat 0 alone holds a
+  correct partial write.
+- After a core reset the coalescer uses the reset value of
+  ``DRAIN_TIMEOUT`` until the APB side has sent the programmed value
+  again, which needs ``pclk`` to run.
+
+Element bus
+-----------
+
+- The vector unit must present a store's elements in increasing index
+  order, lane 0 first, for the higher index to win. Other orders are
+  written in arrival order and raise the ORDER error.
+- ``elem_flush_req`` is a four-phase handshake with ``elem_flush_done``.
+  Raise the request only while ``elem_flush_done`` is low, and hold it
+  until ``elem_flush_done`` is high.
+- ``elem_ready`` is a register, so a beat offered in the cycle the
+  flush request is first sampled is still accepted, and belongs to the
+  flush.
+
+L2 ports
+--------
+
+- Each channel's port writes only to its own bank. Beats for different
+  lines may arrive in any order; beats for one address arrive in
+  element order.
+- A line always leaves as two beats, and a beat may carry an all-zero
+  mask. The bank should accept it and write nothing.
+
+Hand-off views
+--------------
+
+For each level, before and after the kit update ECO: GDS, LEF (the
+partition), Liberty at the slow, typical and fast corners (the
+partition), the routed netlist, SPEF, the SDC by mode, and the pin
+order. They are built by ``make views`` into ``build/views``. The
+staging macros have a typical Liberty view only, so every timing figure
+that rests on them is an estimate.
