@@ -6,6 +6,12 @@ EQCHECK ?= eqcheck
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version)
 
+# The layout scripts keep to OpenROAD's commands and command line, which the
+# layout tool takes. Its own hooks are the files below.
+LAYOUT_TOOL = $(LAYPNR)
+LAYOUT_TOOL_FILES = $(wildcard tools/layout/*.tcl)
+SIMULATOR = $(POPPY)
+
 # LIBRARIES
 # Slow corner views of the cells that synthesis may use, and the staging
 # macro last. The equivalence job also reads RVT, which the layout flow's
