@@ -10,7 +10,7 @@ CONSTRAINTS ?= constraints
 
 SLICE_DIR := $(BUILD)/ssc_slice
 TOP_DIR := $(BUILD)/ssc_top
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 
 # SOURCES
 # The files that each level's top reaches through the names it uses
@@ -95,9 +95,9 @@ endef
 $(eval $(call equivalence_stage,ssc_slice,$(EQ_SLICE_NETLIST)))
 $(eval $(call equivalence_stage,ssc_slice_synth,$(SLICE_DIR)/1_synth.v))
 
-.PHONY: eqcheck-slice eqcheck-slice-synth
-eqcheck-slice: $(EQ_DIR)/ssc_slice/pass
-eqcheck-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
+.PHONY: equiv-slice equiv-slice-synth
+equiv-slice: $(EQ_DIR)/ssc_slice/pass
+equiv-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
 
 # CONSTRAINT CHECK
 # Fails on an unconstrained endpoint or a constraint that matches nothing,
@@ -118,9 +118,21 @@ help::
 	@echo "  synth-top                 synthesize ssc_top into $(TOP_DIR)/1_synth.v (slice as black box or view)"
 	@echo "  synth-slice-kitupdate     the slice without the cells that the kit update withdraws"
 	@echo "  synth-top-kitupdate       the top without those cells"
-	@echo "  eqcheck-slice             prove $(EQ_SLICE_NETLIST) equal to the slice RTL"
-	@echo "  eqcheck-slice-synth       prove $(SLICE_DIR)/1_synth.v equal to the slice RTL"
+	@echo "  equiv-slice               prove $(EQ_SLICE_NETLIST) equal to the slice RTL"
+	@echo "  equiv-slice-synth         prove $(SLICE_DIR)/1_synth.v equal to the slice RTL"
 	@echo "  check-constraints-slice   fail on unconstrained endpoints or constraints that match nothing"
+	@echo "  layout-slice, layout-top  floorplan to detailed placement ($(BUILD)/LEVEL/7_dplace.odb)"
+	@echo "  views-slice               the placed slice's abstract and timing views for the top"
+	@echo "  pictures                  layout pictures of both levels"
+	@echo "  clock-trunk               trial clock trunk of the placed top"
+	@echo "  check-floorplan           hold the placed slice to the floorplan and scan targets"
+	@echo "  model                     the ordering models (not in CI)"
+	@echo "  ci                        the landing checks (tests/ci.sh)"
 	@echo "  help                      this list"
 	@echo "Variables: THREADS=$(THREADS) LINES=$(LINES) BUILD=$(BUILD) CONSTRAINTS=$(CONSTRAINTS)"
 	@echo "Tools: see tools/README.rst"
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	@bash tests/ci.sh

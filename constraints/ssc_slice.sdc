@@ -85,7 +85,13 @@ set_output_delay {*}$outside -min 0.0 $l2_outputs
 # Scan ports take the share of the period that they have in shift in every
 # mode, so that shift paths get hold repair in the layout run and no scan
 # input is left untimed in func.
-set scan_budget [expr {0.2 * $period}]
+# The layout run keeps scan paths for hold repair only and gives them no
+# setup budget, since their setup is judged in shift at 10 ns.
+if {$ssc_mode eq "layout"} {
+    set scan_budget 0.0
+} else {
+    set scan_budget [expr {0.2 * $period}]
+}
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs

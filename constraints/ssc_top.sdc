@@ -121,8 +121,15 @@ for {set chain 0} {$chain < 35} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set core_scan_budget [expr {0.2 * $core_period}]
-set apb_scan_budget [expr {0.2 * $apb_period}]
+# The layout run keeps scan paths for hold repair only and gives them no
+# setup budget, since their setup is judged in shift at 10 ns.
+if {$ssc_mode eq "layout"} {
+    set core_scan_budget 0.0
+    set apb_scan_budget 0.0
+} else {
+    set core_scan_budget [expr {0.2 * $core_period}]
+    set apb_scan_budget [expr {0.2 * $apb_period}]
+}
 
 set_input_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_inputs]

@@ -4,7 +4,6 @@
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
-SIM=${POPPY:-poppy}
 SEEDS=${SEEDS:-"11 12 13"}
 OUT=build/tb/reset
 PERIOD_NS=0.943
@@ -29,8 +28,7 @@ for seed in $SEEDS; do
     if [ "$level" = top ]; then rtl=$top_rtl; else rtl=$slice_rtl; fi
     log=$OUT/$test.$seed.log
     start=$(date +%s)
-    timeout 600 "$SIM" sim --timescale 1ns/1ps --top "$bench" --seed "$seed" \
-      --two-state=random:"$seed" --two-state-module "$dut" \
+    tools/simulate.sh "$bench" "$seed" random:"$dut" \
       $models $rtl "tb/$bench.sv" \
       +test="$test" +seed="$seed" +period_ns="$PERIOD_NS" > "$log" 2>&1
     code=$?

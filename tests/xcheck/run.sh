@@ -5,7 +5,6 @@
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
-SIM=${POPPY:-poppy}
 OUT=build/tb/xcheck
 PERIOD_NS=0.943
 mkdir -p "$OUT"
@@ -36,7 +35,7 @@ done
 
 # Registers, memories and bench variables all start unknown in this run.
 log=$OUT/xcheck.log
-timeout 600 "$SIM" sim --timescale 1ns/1ps --top ssc_top_tb --seed 1 \
+tools/simulate.sh ssc_top_tb 1 unknown \
   model/ssc_ref_pkg.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
   $rtl tb/ssc_top_tb.sv +test=xcheck +period_ns="$PERIOD_NS" > "$log" 2>&1
 code=$?

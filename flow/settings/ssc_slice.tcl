@@ -1,0 +1,66 @@
+# FLOORPLAN
+# The core width is set by the macro row. The height follows from the cell
+# area after the scan swap, grown by what placement repair and then the
+# clock tree and hold buffers add, so that the routed slice lands at the
+# target utilization.
+set core_width 118.044
+set core_margin 1.08
+set util_target 53.0
+set util_band {52.0 54.0}
+set placement_growth 1.04
+set tree_hold_growth 1.06
+
+# MACROS
+set macro_master fakeregfile_64x64
+set macro_channel_min 8.0
+set macro_halo_top 2.16
+set row_halo_y 2.16
+# Word order from the west edge. Words j and j+4 share the bits of l2_data
+# in the two beats, so they form a pair; the mask macro stands alone in the
+# middle.
+set macro_pairs {{0 4} {1 5} mask {2 6} {3 7}}
+set macro_mask_pattern *mask*
+
+# PINS
+set ingress_edge top
+set write_edge bottom
+set ingress_ports {clk rst_n ing_* cfg_* ctl_* scan_*}
+set write_ports {l2_*}
+set clock_port clk
+set pin_layer M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# POWER
+set tap_distance 25
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.16
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 4.32
+set macro_m5_strap_pitch 2.088
+
+# SCAN
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+}
+set scan_chain_count 4
+set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+set sync_first_stage_pattern *sync_stage1*
+set scan_port_edge top
+
+# PLACEMENT
+set place_density 0.62
+# RVT stays out: placement would otherwise trade the synthesized LVT cells
+# for it wherever slack allows and spend the margin that the kit update needs.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN*}
