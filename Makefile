@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 # SETTINGS
 THREADS ?= 8
+# The netlist that the slice's layout starts from: normal, or kitupdate for a
+# trial of the kit update's cell set in a build folder of its own
+SLICE_VARIANT ?= normal
 LINES ?= 64
 BUILD ?= build
 CONSTRAINTS ?= constraints
@@ -58,7 +61,7 @@ $(2)/1_synth.v: $(2)/1_synth.sig
 	@cat $(2)/1_synth_counts.txt
 endef
 
-$(eval $(call synthesis_stage,ssc_slice,$(SLICE_DIR),normal,$(SLICE_RTL),))
+$(eval $(call synthesis_stage,ssc_slice,$(SLICE_DIR),$(SLICE_VARIANT),$(SLICE_RTL),))
 $(eval $(call synthesis_stage,ssc_slice,$(SLICE_DIR)/kitupdate,kitupdate,$(SLICE_RTL),))
 $(eval $(call synthesis_stage,ssc_top,$(TOP_DIR),normal,$(TOP_RTL),$(TOP_VIEWS)))
 $(eval $(call synthesis_stage,ssc_top,$(TOP_DIR)/kitupdate,kitupdate,$(TOP_RTL),$(TOP_VIEWS)))

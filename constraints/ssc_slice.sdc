@@ -100,4 +100,8 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 if {$ssc_mode eq "layout"} {
     set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+    # Layout run only: scan ports run at the shift period, which sign-off
+    # times in shift, so here they keep their hold checks and no setup check.
+    set_false_path -setup -from [get_ports {scan_en scan_in*}]
+    set_false_path -setup -to [get_ports scan_out*]
 }

@@ -144,4 +144,8 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[35]}]
 if {$ssc_mode eq "layout"} {
     set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    # Layout run only: scan ports run at the shift period, which sign-off
+    # times in shift, so here they keep their hold checks and no setup check.
+    set_false_path -setup -from [get_ports {scan_en scan_in*}]
+    set_false_path -setup -to [get_ports scan_out*]
 }

@@ -53,12 +53,19 @@ Ports                         Clock           func     shift
                               35 on ``pclk``
 ============================= =============== ======== ==============
 
-The scan ports take 20% of their clock's period in every mode, the share
-that shift gives them: 189 ps on ``clk`` and 2 ns on ``pclk`` outside
-shift. A scan input without a delay in func would be an untimed input once
-the chains are stitched, and in the layout run the delays let the shift
-paths get hold repair. ``scan_en`` takes the same share in the layout run,
-where it is free.
+The scan ports take 20% of their clock's period in func and shift, the
+share that shift gives them: 189 ps on ``clk`` and 2 ns on ``pclk`` in
+func. A scan input without a delay in func would be an untimed input once
+the chains are stitched. In the layout run the scan ports and ``scan_en``
+keep a delay of 0, so that the shift paths get hold repair while their
+setup, which is judged in shift at 10 ns, does not steer the repair at the
+core period. With the func share there, the top missed setup by 349 ps at
+detailed placement on ``scan_en`` into the slices' scan enable trees. With
+a delay of 0 it still missed by 112 ps there, and by 41 ps from the far
+slice's ``scan_out`` to the west edge, so the layout run also takes the
+setup checks off every path from ``scan_en`` and ``scan_in`` and to
+``scan_out``. These paths cross the die in one shift cycle of 10 ns, and
+sign-off times them in shift.
 
 Slice budgets
 -------------

@@ -176,6 +176,87 @@ its domain is in reset, so gated state sees the synchronous reset. The
 macro gates are not, since a macro holds no state that a reset must
 clear and its enables are low in reset.
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's data flows from its ingress edge to its write-port edge. In
+its own frame the ingress edge is north and the write-port edge south.
+The nine macros stand in one row along the south edge, in MY and R0 pairs
+whose pin edges face a shared channel (words 0 and 4, 1 and 5, then the
+mask macro, then 2 and 6, 3 and 7, from the west). Words k and k+4 fill
+the same bits of ``l2_data`` in the two beats, so each pair's read data
+leaves through one channel. The ingress queue and CAM sit near the north
+edge, merge and drain between the CAM and the macros.
+
+The outline follows from the macro row and the cell area:
+
+- width: nine macros of 8.36 um and five channels. With a core of
+  118.044 um each channel is 8.532 um wide, above the 8 um that 208 pins
+  on M3 and M5 need.
+- height: the scan-swapped cell area of the first synthesis is
+  3,782.6 um2. Placement repair adds 4% and the clock tree and hold
+  buffers 6%, which gives 4,170 um2 on the routed slice. With 2,106.7 um2
+  of macros at 53% utilization over a 118.044 um width the core is
+  100.44 um high, and the die 120.204 x 102.60 um with 1.08 um margins.
+- the first cut of 118 x 88 um would have placed at 57.8%.
+
+Macro keep-outs are a full channel wide on both sides and 2.16 um above
+the row, so no standard-cell row enters a channel and hold buffers sit at
+their drivers. The L2 pins cross the macro row on M5. Slices route on M2
+to M6.
+
+Power: M1 and M2 rails, M5 straps (0.12 um at a 2.16 um pitch, 2.088 um
+over the macros to meet their M4 supply pins) and M6 straps (0.288 um at
+4.32 um), which are the slice's supply pins for the top.
+
+Top
+~~~
+
+Channel c sits in row c[2] (0 south, 1 north) and column c[1:0] from
+west to east. South slices are placed R0 and north slices MX, so every
+ingress edge faces the spine and every write port its outer edge.
+
+=================================== ==============
+Item                                Size
+=================================== ==============
+die                                 527.148 x 259.740 um
+input column (west edge)            24.19 um wide
+spine between the rows              48.06 um high
+channels between neighbouring slices 6.372 um
+margins north and south, east       3.24 um, 3.02 um
+=================================== ==============
+
+The input column holds the lane registers, the skid, the dispatch, the
+APB slave and the reset synchronizers, and the element bus and APB pins
+spread over the west edge with ``clk`` at its south end. Each network
+stage's registers sit in strips of the spine in front of the slices that
+they serve (each slice, then each column pair, then each row), so no wire
+runs back west. Each row's L2 pins leave by its outer edge opposite their
+slice's pins. The top routes on M2 to M7. M8 and M9 carry a power mesh
+over the whole die that reaches the slices' M6 pins by stacked vias, with
+the top's own M5 and M6 straps in the spine and input column. The supply
+is fed at 48 bump sites on M9 over the two macro rows, each rail's bumps
+50 um apart and the two rails alternating.
+
+Static IR drop is shared out as 2.2% for the top (bump to slice pin) and
+0.8% inside a slice, counting each staging macro's Liberty power plus the
+specification's 2 mW.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner, runs north in the input column to
+the spine and east along it, and splits as an H-tree to a pin at the
+middle of each slice's ingress edge. A trial trunk on the first top
+placement (613 um longest path, twelve ``BUFx12f`` buffers, M6) reached
+the eight slice pins at 289.7 to 290.3 ps (330.7 to 331.6 ps on M5). A
+trial tree inside the placed slice gave 150 to 190 ps of latency, so the
+insertion comes to about 490 to 531 ps against the 600 ps limit. The
+top's own registers are balanced to the slices' internal latency.
+
 Clocks and resets
 -----------------
 
