@@ -13,33 +13,33 @@ First review
 == ======== ============================================= ============================================= =====================================
 #  Severity Failing case                                  Fix                                           Covered by
 == ======== ============================================= ============================================= =====================================
-1  high     One mask read port served the full test of    An allocating element does not read the mask  Slice bench ``rate_two`` and
-            every element and every drain, 1.5 reads a    (its mask is its byte enables). The drain      ``rate_eight``; assertion that merge
-            cycle at two elements a line, so a slice fell  has priority on the port.                     and drain never read the port together
-            to 0.67 elements a cycle.
-2  high     A full-drained line reallocated and hit in    The full test of an element whose             Slice bench ``realloc_hit``; four-state
-            the next cycle read the old occupant's mask    predecessor is on the same line uses the      check of the top
-            and tested full with 16 bytes; at power-up    forwarded mask, never the macro.
+1  high     One mask read port served the full test of    An allocating element does not read the mask  Slice bench ``workload`` (two and
+            every element and every drain, 1.5 reads a    (its mask is its byte enables). The drain has eight elements a line); assertion
+            cycle at two elements a line, so a slice fell priority on the port.                         that merge and drain never read the
+            to 0.67 elements a cycle.                                                                   port together
+2  high     A full-drained line reallocated and hit in    The full test of an element whose predecessor Slice bench ``realloc``; four-state
+            the next cycle read the old occupant's mask   is on the same line uses the forwarded mask,  check of the top
+            and tested full with 16 bytes; at power-up    never the macro.
             the read is X.
-3  high     Two elements a line at one a cycle with a     The oldest open line is also aged while       Top bench ``workload`` at the largest
-            large timeout: every line is live before any  fewer than four lines are free.               timeout; the same workload at LINES 48
-            ages and each miss waits for a free line.                                                    (own run)
-4  high     Two misses in consecutive cycles took one     The two lowest free lines are registered.     Slice bench ``back_to_back``;
-            line and the first store was lost.            See also case 1 of the second review.         pipeline model
-5  high     Gated line state whose gate is closed in      Every clock gate is forced open while its     Top bench ``reset``; reset runs from a
-            reset never sees the synchronous reset, so    domain is in reset.                           random start
+3  high     Two elements a line at one a cycle with a     The oldest open line is also aged while fewer Top bench ``workload`` at the largest
+            large timeout: every line is live before any  than four lines are free (sixteen since the   timeout; the same workload at LINES
+            ages and each miss waits for a free line.     finding in verification below).               48 (own run, not yet built)
+4  high     Two misses in consecutive cycles took one     The two lowest free lines are registered. See Slice bench ``misses``; pipeline
+            line and the first store was lost.            also case 1 of the second review.             model
+5  high     Gated line state whose gate is closed in      Every clock gate is forced open while its     Top bench ``reset_core``; reset runs
+            reset never sees the synchronous reset, so    domain is in reset.                           from random start
             random lines drain after reset.
-6  medium   A core reset while beat 1 waits leaves the    Each beat is a complete masked write with     Top bench ``reset`` (core reset in each
-            bank with half a line.                        its own address; the banks share ``rst_n``.   cycle of a two-beat write); integration
-                                                                                                         notes
+6  medium   A core reset while beat 1 waits leaves the    Each beat is a complete masked write with its Top bench ``reset_core`` (core reset
+            bank with half a line.                        own address; the banks share ``rst_n``.       in each cycle of a two-beat write);
+                                                                                                        integration notes
 7  medium   A flush raised with a valid beat let a slice  The beat belongs to the flush; the marker     Top bench ``flush``
             report done before that beat arrived.         follows it down every channel.
-8  medium   A second dispatch wave lands at edge 8, so a  No spine stage; edge 8 is kept for the        Latency measurement (own script)
-            spine stage would break the bound.            second wave.
+8  medium   A second dispatch wave lands at edge 8, so a  No spine stage; edge 8 is kept for the second Latency measurement (own script)
+            spine stage would break the bound.            wave.
 9  high     Free-running macro clocks cost 5.7 mW each    Each macro clock pin is gated by its port's   Sign-off power and IR at both levels
             and broke the first IR split.                 enable; the split is 2.2% top, 0.8% slice.    (not yet run)
-10 medium   A 40 um spine holds the eastward bus at 66%   A 48 um spine, and network stages laid out    Top global route and its congestion
-            before straps, and a bit-order butterfly      as a tree toward their channels.              map (not yet run)
+10 medium   A 40 um spine holds the eastward bus at 66%   A 48 um spine, and network stages laid out as Top global route and its congestion
+            before straps, and a bit-order butterfly      a tree toward their channels.                 map (not yet run)
             sends wires back west.
 11 medium   The macro pins cannot face the logic in one   R0 and MY pairs face shared 8 um channels;    Slice global route and layout picture
             row of a 112 um slice, and a 4 um channel     the slice is about 118 x 88 um.               (not yet run)
@@ -52,9 +52,9 @@ Second review
 == ======== ============================================= ============================================= =====================================
 #  Severity Failing case                                  Fix                                           Covered by
 == ======== ============================================= ============================================= =====================================
-1  high     Lines 5 and 9 free, then line 2 freed: a miss A miss takes f0 unless f0 is the line the     Slice bench ``back_to_back``; pipeline
+1  high     Lines 5 and 9 free, then line 2 freed: a miss A miss takes f0 unless f0 is the line the     Slice bench ``misses``; pipeline
             takes 5, the next pair is (2, 5), and the     previous cycle allocated, and only then f1.   model, faulty variant kept as the
-            next miss takes 5 again.                                                                     counterexample
+            next miss takes 5 again.                                                                    counterexample
 2  high     A second flush soon after the first completes After the request falls, done stays high and  Top bench ``flush``; message model
             on the first flush's done signals while the   acceptance stays off until every slice done
             new beat is still in the network.             has fallen.
@@ -62,10 +62,27 @@ Second review
             maps of eight lanes to eight channels, so     then 1, then 0.                               permutations and ``map``
             most spread beats took two waves.
 4  high     Hit reads occupied the mask port in 16 of 32  The drain has priority on the port; a hit     Slice bench ``interleave``; top bench
-            cycles, so the drain could take only 8 of 16  that loses it marks its line for a repeated   ``directed``
+            cycles, so the drain could take only 8 of 16  that loses it marks its line for a repeated   ``network``
             lines and a channel fell to 0.67 a cycle.     full test. Fewer than eight writes never need
                                                           the test.
-5  high     Eight elements filling a line in consecutive  Each element's accumulated mask is           Slice bench ``fill``; pipeline model
+5  high     Eight elements filling a line in consecutive  Each element's accumulated mask is            Slice bench ``full``; pipeline model
             cycles: the last one's mask read meets the    registered, and a hit on the same line uses
             previous element's write to the same address. it instead of a read.
+== ======== ============================================= ============================================= =====================================
+
+Found in verification
+---------------------
+
+This finding changed the plan's ageing rule, so it is kept here with the
+reviews' findings.
+
+== ======== ============================================= ============================================= =====================================
+#  Severity Failing case                                  Fix                                           Covered by
+== ======== ============================================= ============================================= =====================================
+1  high     Sixteen lines opened on one channel, then     Pressure eviction starts below 16 free lines, Slice bench ``interleave`` and top
+            their second elements, repeated, at a large   so a run of 16 misses finds lines while the   bench ``network`` at 1.000 a cycle
+            timeout: eviction began below four free       drain frees one every second cycle.
+            lines, the drain idled during the hits, and
+            the next 16 misses found about 12 lines (0.77
+            elements a cycle).
 == ======== ============================================= ============================================= =====================================

@@ -219,15 +219,15 @@ Channel c sits in row c[2] (0 south, 1 north) and column c[1:0] from
 west to east. South slices are placed R0 and north slices MX, so every
 ingress edge faces the spine and every write port its outer edge.
 
-=================================== ==============
-Item                                Size
-=================================== ==============
-die                                 527.148 x 259.740 um
-input column (west edge)            24.19 um wide
-spine between the rows              48.06 um high
-channels between neighbouring slices 6.372 um
-margins north and south, east       3.24 um, 3.02 um
-=================================== ==============
+===================================== ====================
+Item                                  Size
+===================================== ====================
+die                                   527.148 x 259.740 um
+input column (west edge)              24.19 um wide
+spine between the rows                48.06 um high
+channels between neighbouring slices  6.372 um
+margins north and south, east         3.24 um, 3.02 um
+===================================== ====================
 
 The input column holds the lane registers, the skid, the dispatch, the
 APB slave and the reset synchronizers, and the element bus and APB pins

@@ -99,3 +99,19 @@ check-floorplan: $(CHECK_FLOORPLAN_DB)
 	@CHECK_DB=$(abspath $(CHECK_FLOORPLAN_DB)) $(call layout_env,ssc_slice) \
 		$(LAYOUT_TOOL) -exit -no_splash flow/check_floorplan.tcl 2>&1 | grep -v "^read \|ODB-0227\|ODB-0394"; \
 		exit $${PIPESTATUS[0]}
+
+# DOCUMENT PICTURES
+# Smaller copies for the README and the run records, committed with this rule
+# as their generator.
+doc/images/%_placed.png: IMAGE_RESOLUTION = 0.25
+doc/images/ssc_top_placed.png: IMAGE_RESOLUTION = 0.9
+doc/images/ssc_top_placed.png: IMAGE_MAP = Placement Density
+doc/images/%_placed.png: $(BUILD)/%/7_dplace.def flow/image.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen $(call layout_env,$*) DEF=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ \
+		IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_MAP='$(IMAGE_MAP)' $(OPENROAD) -no_splash -gui -exit flow/image.tcl \
+		> $(BUILD)/$*/doc_image.log 2>&1 || { tail -n 20 $(BUILD)/$*/doc_image.log; exit 1; }
+	@test -s $@
+
+.PHONY: doc-images
+doc-images: doc/images/ssc_slice_placed.png doc/images/ssc_top_placed.png

@@ -1,0 +1,149 @@
+Runs
+====
+
+Each run that decided something has a record below. Layout figures are at
+the slow corner (SS) with ideal clocks and 5% derates, in the layout mode
+of the constraints, before clock trees and hold repair. Areas are
+standard-cell area without fill or taps. No level has been routed, so
+there is no DRC count yet; overflow is from trial global routes.
+
+=== ============================== ========== ========= ========= ========= ============ ===== ============
+Run Level and change               Stage      WNS (ps)  TNS (ps)  Hold (ps) Overflow     DRC   Cell area
+=== ============================== ========== ========= ========= ========= ============ ===== ============
+r01 slice, first outline           7_dplace   +93.4     0         -8.0      none (trial) --    3,896 um2
+r01 slice, RVT allowed             7_dplace   +91.9     0         --        --           --    --
+r02 slice, first synthesis         1_synth    +6        0         --        --           --    21,455 cells
+r02 top, first synthesis           1_synth    +6        0         --        --           --    15,212 cells
+r03 top, scan share of clk period  7_dplace   -349.2    -1,948.0  -7.0      --           --    --
+r03 top, scan budgets 0            7_dplace   -111.9    -264.4    -6.9      --           --    3,547 um2
+r03 top, scan setup off in layout  7_dplace   +33.3     0         -6.4      18 edges     --    3,626 um2
+r03 slice, same constraints        7_dplace   +88.3     0         -7.9      --           --    3,929 um2
+r06 slice, kit update cell set     7_dplace   +64.9     0         -4.4      --           --    3,964 um2
+r07 top, network without regions   7_dplace   +56.5     --        --        --           --    --
+r07 top, network in spine strips   7_dplace   +75.2     --        --        --           --    --
+r07 top, network in spine halves   5_gplace   -2,140    --        --        --           --    --
+=== ============================== ========== ========= ========= ========= ============ ===== ============
+
+Runs r01, r02 and r07 were made on the RTL of commit 44daf7a with the flow
+as in commit 755af49; r03 and r06 on commit 6a28e8f. Synthesis slack (r02)
+is the synthesis tool's own layout estimate. Run r07's slacks are the
+worst functional paths, without scan paths.
+
+r01: slice outline
+------------------
+
+The first cut of 118 x 88 um from the plan would have placed at 57.8%
+and reached about 60% after the tree, above the 52 to 54% band. We now
+derive the outline: the width from the macro row (nine macros of 8.36 um
+and five channels, 118.044 um), the height from the scan-swapped cell
+area of the synthesis (3,782.6 um2), grown by 4% for placement repair and
+6% for the tree and hold buffers, plus 2,106.7 um2 of macros at 53%. That
+gives a 100.44 um core. The placed slice came out at 50.63%, and a trial
+tree with hold repair on it added 1,675 buffers (+6.4% of area), which
+puts the routed slice near 52.7%.
+
+With RVT cells allowed, placement repair swapped 21,257 cells to RVT for
+1.5 ps less slack. RVT is now barred, so the synthesized LVT mix and its
+margin stay for the kit update.
+
+A trial global route of the placed slice had no overflow. Its busiest
+gcells (97%) are at the mouth of the mask macro's channel.
+
+r02: first synthesis and LINES
+------------------------------
+
+=========== ======== ====== ==========
+LINES       cells    flops  SLVT share
+=========== ======== ====== ==========
+48          17,341   --     --
+56          19,399   --     --
+64          21,455   5,974  1.6%
+=========== ======== ====== ==========
+
+Every value lies under 26,000 cells a slice, so LINES stays at 64, the
+nearest. The flop count is above the plan's 4,900 because the ageing
+queue holds a 16-bit allocation stamp for each line (1,024 flops). The top
+synthesized to 15,212 cells (5,325 flops) on the slice's timing view.
+
+The kit update's cell set (no XOR2, XNOR2, or lowest drive of each AO and
+OA family) gave 23,823 cells for the slice (+11.0%) and 15,301 for the
+top (+0.6%). The normal netlists hold 7,338 and 4,661 instances of the
+withdrawn cells, which the ECO will have to replace.
+
+r03: scan paths in the layout run
+---------------------------------
+
+With the scan ports at 20% of the core period in the layout run, the top
+missed setup by 349.2 ps at detailed placement. Every failing path was a
+scan path: ``scan_en`` into the slices, whose views carry about 370 ps of
+setup for the scan enable tree behind the pin, and the far slices'
+``scan_out`` to the west edge. The two worst paths of the second try are
+kept in tools/logs/r03_top_scan_paths.txt.
+
+With a delay of 0 on the scan ports the top still missed by 111.9 ps on
+``scan_en`` and by 41.2 ps from ``u_slice3/scan_out[1]`` to
+``scan_out[13]``. These paths run at the shift period, and sign-off times
+them in shift at 10 ns, so the layout run now keeps only their hold
+checks. The top then placed at +33.3 ps and the slice at +88.3 ps. The
+hold misses left (-6.4 and -7.9 ps) are input ports with a minimum delay
+of 0 against 8 ps of uncertainty, which hold repair after the tree covers.
+
+A trial global route of the placed top had 18 gcell edges over their
+adjusted capacity, each with free tracks.
+
+r04: pressure eviction
+----------------------
+
+Sign-off's slice bench and the top bench failed on the sixteen-line
+interleave (16 first elements of new lines on one channel, then their
+second elements, repeated):
+
+    interleave DRAIN_TIMEOUT 65535: 1024 elements took 1327 cycles (0.772 a cycle)
+    sixteen interleaved lines a channel: 512 beats took 689 cycles
+
+Eviction of the oldest line began only below four free lines, so the
+drain idled while hits arrived, and the next run of 16 misses found about
+4 + 8 free lines. Pressure eviction now starts below 16 free lines. A run
+of 16 misses then finds a line while the drain frees one every second
+cycle. Both runs pass at 1.000 element a cycle, at timeouts 100, 1,000
+and 65,535, and the workload still prints ``FIGURE elements_per_cycle
+8.000``. This changed the plan's rule, so it has a row in the Design
+review note.
+
+r05: trial clock trunk
+----------------------
+
+On the placed top, a trunk from the southwest corner up the input column
+and along the spine to the eight slice pins, 613 um on its longest path
+with twelve ``BUFx12f`` buffers:
+
+    trunk on M6: 12 buffers of BUFx12f_ASAP7_75t_SL, longest path 613 um, insertion 289.7 to 290.3 ps, skew 0.6 ps
+    trunk on M5: 12 buffers of BUFx12f_ASAP7_75t_SL, longest path 613 um, insertion 330.7 to 331.6 ps, skew 0.9 ps
+
+A trial tree inside the placed slice had 150 to 190 ps of latency, so the
+insertion comes to about 490 to 531 ps against the 600 ps limit. The
+trunk stood in for each slice pin with a ``BUFx4`` load. This is an
+estimate, and no routed tree has been measured.
+
+r06: kit update cell set at placement
+-------------------------------------
+
+The slice synthesized without the withdrawn cells and taken through the
+same flow in a build folder of its own
+(``make BUILD=build/trial-kitupdate SLICE_VARIANT=kitupdate layout-slice``)
+placed with 24,847 cells against 23,213, and +64.9 ps of setup slack
+against +88.3 ps. The outline followed its own cell area here, and the
+10% of extra wire capacitance was not applied, so this bounds only the
+cell-set part of the ECO's cost.
+
+r07: network placement
+----------------------
+
+Three placements of the top's network registers: free, in narrow strips
+of the spine in front of the slices they serve (4.32 um bands, found by
+tracing connectivity), and in whole spine halves. The strips gave the best
+functional slack (+75.2 ps against +56.5 ps free) for 15% more wire (552
+against 482 mm). The halves failed global placement by 2.1 ns and then
+detailed placement. We keep the strips, which follow the
+specification's tree layout. The choice is to be confirmed once the tree
+is built.
