@@ -43,6 +43,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include model/Makefile.inc
+include tests/checks.mk
 
 # SYNTHESIS
 # $(call synthesis_stage,LEVEL,OUT,VARIANT,RTL,VIEWS)

@@ -30,10 +30,14 @@ reset must be held low for at least 16 ``clk`` cycles (``rst_n``) or 4
 order or together. With ``scan_en`` low, the scan ports have no effect
 on the function.
 
-While the core domain is in reset, and until every slice has left it
-(at most 8 ``clk`` cycles after ``rst_n`` rises), ``elem_ready``,
-``elem_flush_done`` and every ``l2_valid`` are low. While the APB domain
-is in reset ``apb_pready`` and ``apb_irq`` are low.
+The synchronizer and the reset pipeline to the slices delay a reset's
+effect. From the fifth ``clk`` edge after ``rst_n`` falls, ``elem_ready``
+and ``elem_flush_done`` are low, and from the tenth every ``l2_valid`` is
+low. They stay low until every slice has left reset: ``elem_ready`` rises
+no sooner than the seventh edge after ``rst_n`` rises. From the fifth
+``pclk`` edge after ``presetn`` falls, ``apb_pready`` and ``apb_irq`` are
+low until the reset ends. An APB access whose setup phase falls in the
+last cycle of the reset takes one wait state.
 
 A core reset alone:
 
@@ -185,7 +189,8 @@ apb_irq         1     Interrupt, a level. Driven by a register.
 =============== ===== =========================================================
 
 Every access takes no wait state: ``apb_pready`` is high in the first
-cycle of the access phase. An address outside the map returns
+cycle of the access phase (see the reset rule above for the one
+exception). An address outside the map returns
 ``apb_pslverr`` high, reads 0 and writes nothing. A write to a read-only
 field is ignored without error. ``apb_prdata`` is 0 for writes.
 
@@ -223,8 +228,10 @@ with both of its error bits. ERR_INFO.VALID is cleared, and the next
 error is recorded, when a write leaves ERR_STATUS at zero. An error
 that arrives in the same ``pclk`` cycle as a clearing write is kept.
 Errors from one beat reach the APB domain as one event. Events that
-arrive while an earlier one is still crossing are merged into it: their
-status bits are kept and their details dropped. ``apb_irq`` is high
+arrive while an earlier one is still crossing are sent after it as status
+bits alone, so their status bits are set and their details dropped. A
+clearing write between the two transfers therefore sees those bits set
+again. ``apb_irq`` is high
 while CTRL.IRQ_EN is 1 and ERR_STATUS is nonzero.
 
 Requests that meet

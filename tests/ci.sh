@@ -1,64 +1,78 @@
 #!/bin/bash
 # Landing checks: function of both levels, the slice's flow through
 # placement with its constraint, equivalence and floorplan checks, and the
-# early sign-off run of every level.
+# early sign-off run of every level. The three groups run side by side.
 set -u
 cd "$(dirname "$0")/.." || exit 1
 
 OUT=build/ci
+rm -rf "$OUT"
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
 
+# $1 group, $2 step name, then the command; appends PASS or FAIL to the group's file
 step() {
-  local name=$1
-  shift
+  local group=$1
+  local name=$2
+  shift 2
   local log=$OUT/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" >> "$OUT/$group.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), log $log"
-    tail -n 15 "$log" | sed 's/^/  /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), log $log"
+      tail -n 15 "$log" | sed 's/^/  /'
+    } >> "$OUT/$group.result"
+    return 1
   fi
 }
 
 # A sign-off run passes here on PARTIAL, the best verdict of --only and --early.
-signoff_step() {
-  local log=$1
-  shift
-  signoff run "$@" > "$log.run" 2>&1
+signoff_partial() {
+  local out
+  out=$(signoff run "$@" 2>&1)
   local code=$?
-  cat "$log.run"
-  [ "$code" -eq 0 ] && tail -n 1 "$log.run" | grep -q "^SIGNOFF PARTIAL"
+  echo "$out"
+  [ "$code" -eq 0 ] && echo "$out" | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
 }
 
-# FUNCTION
-step slice-function signoff_step "$OUT/slice-function" signoff/ssc_slice.toml \
-  --only lock,design,bench,mutants -j 4 --out "$OUT/signoff/ssc_slice-function"
-step top-function signoff_step "$OUT/top-function" signoff/ssc_top.toml \
-  --only lock,design,bench --out "$OUT/signoff/ssc_top-function"
+slice_function() {
+  step slice slice-function signoff_partial signoff/ssc_slice.toml \
+    --only lock,design,bench,mutants -j 4 --out "$OUT/signoff/ssc_slice-function"
+}
 
-# SLICE FLOW THROUGH PLACEMENT
-step slice-layout make layout-slice
-step slice-constraints make check-constraints-slice
-step slice-equivalence make equiv-slice
-step slice-floorplan make check-floorplan
+top_function() {
+  step top top-function signoff_partial signoff/ssc_top.toml \
+    --only lock,design,bench,mutants -j 4 --out "$OUT/signoff/ssc_top-function"
+}
 
-# EARLY SIGN-OFF
-step slice-early signoff_step "$OUT/slice-early" signoff/ssc_slice.toml \
-  --early build/ssc_slice/7_dplace.def --out "$OUT/signoff/ssc_slice-early"
-step top-synthesis make views-slice synth-top
-step top-early signoff_step "$OUT/top-early" signoff/ssc_top.toml \
-  --early build/ssc_top/1_synth.v --out "$OUT/signoff/ssc_top-early"
+# Each step of the layout group needs the one before it.
+layout_group() {
+  step layout slice-layout make layout-slice || return
+  step layout slice-constraints make check-constraints-slice
+  step layout slice-equivalence make equiv-slice
+  step layout slice-floorplan make check-floorplan
+  step layout slice-early signoff_partial signoff/ssc_slice.toml \
+    --early build/ssc_slice/7_dplace.def --out "$OUT/signoff/ssc_slice-early"
+  step layout top-synthesis make views-slice synth-top || return
+  step layout top-early signoff_partial signoff/ssc_top.toml \
+    --early build/ssc_top/1_synth.v --out "$OUT/signoff/ssc_top-early"
+}
 
+slice_function &
+top_function &
+layout_group &
+wait
+
+cat "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result 2>/dev/null
+passed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^PASS")
+failed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^FAIL")
+expected=9
+missing=$((expected - passed - failed))
+if [ "$missing" -gt 0 ]; then
+  echo "$missing steps did not run, after a failed step before them"
+  failed=$((failed + missing))
+fi
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
