@@ -115,3 +115,22 @@ doc/images/%_placed.png: $(BUILD)/%/7_dplace.def flow/image.tcl
 
 .PHONY: doc-images
 doc-images: doc/images/ssc_slice_placed.png doc/images/ssc_top_placed.png
+
+# CLOCK TREE TO GDS
+# Stages 8 to 11 of the slice. From the tree on each stage times the slow
+# and the fast corner in one session. The final stage fills the rows, writes
+# the DEF and netlist that sign-off reads and streams the GDS.
+BACKEND_COMMON := flow/corners.tcl $(wildcard tools/layout/hooks/*.tcl)
+
+$(eval $(call layout_stage,ssc_slice,8_cts,flow/cts.tcl,$(SLICE_DIR)/7_dplace.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,ssc_slice,9_groute,flow/global_route.tcl,$(SLICE_DIR)/8_cts.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,ssc_slice,10_droute,flow/detail_route.tcl,$(SLICE_DIR)/9_groute.odb $(BACKEND_COMMON)))
+$(eval $(call layout_stage,ssc_slice,11_final,flow/finish.tcl,$(SLICE_DIR)/10_droute.odb $(BACKEND_COMMON) flow/gds_merge.py))
+
+SLICE_FINAL := $(addprefix $(SLICE_DIR)/final.,def v gds spef)
+$(SLICE_FINAL): $(SLICE_DIR)/11_final.odb
+	@test -f $@
+
+.PHONY: route-slice final-slice
+route-slice: $(SLICE_DIR)/10_droute.odb
+final-slice: $(SLICE_FINAL)

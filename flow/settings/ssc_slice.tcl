@@ -64,3 +64,39 @@ set place_density 0.62
 # RVT stays out: placement would otherwise trade the synthesized LVT cells
 # for it wherever slack allows and spend the margin that the kit update needs.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# SLVT buffers keep the insertion short, since the top's trunk takes about
+# half of the insertion limit before the slice's pin.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 15.0
+set clock_wire_layer M5
+
+# TIMING REPAIR
+set repair_corners {SS FF}
+set setup_margin 20.0
+# Functional paths keep 15 ps of hold in hand for flat timing at the top,
+# which reads hold inside the slice 4 to 6 ps worse. Shift paths from one
+# scan flop to the next are short and many, so they keep 8 ps.
+set hold_margin 15.0
+set shift_hold_margin 8.0
+set shift_hold_pins */SI
+# Delay cells are barred with the fractional drives and are freed for hold
+# repair alone, where they pad a path in less area than a buffer.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+# An even cut of a quarter on every layer gives the lowest peak, 97% in the
+# mask macro's channel. Heavier cuts on M2, or lighter ones overall, put
+# gcells over 100%, though each variant routed clean.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set route_setup_floor -10.0
+
+# FINISH
+set fill_vts {L SL}
+set fill_masters {FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+set empty_gds_cells {fakeregfile_.*}
