@@ -22,10 +22,16 @@ r06 slice, kit update cell set     7_dplace   +64.9     0         -4.4      --  
 r07 top, network without regions   7_dplace   +56.5     --        --        --           --    --
 r07 top, network in spine strips   7_dplace   +75.2     --        --        --           --    --
 r07 top, network in spine halves   5_gplace   -2,140    --        --        --           --    --
+r08 slice, tree and hold repair    8_cts      +109.4    0         +19.9     --           --    25,197 cells
+r08 slice, global route            9_groute   +91.0     0         +27.0     none         --    26,129 cells
+r08 slice, detailed route          11_final   +122.7    0         +23.7     none         0     26,129 cells
+r08 slice, sign-off                final      +134.8    0         +7.8 (FF) --           0     4,232 um2
 === ============================== ========== ========= ========= ========= ============ ===== ============
 
-Runs r01, r02 and r07 were made on the RTL of commit 44daf7a with the flow
-as in commit 755af49; r03 and r06 on commit 6a28e8f. Synthesis slack (r02)
+Hold is at SS up to r08's routed rows, where the sign-off row gives the
+worst corner (FF). Runs r01, r02 and r07 were made on the RTL of commit 44daf7a with the flow
+as in commit 755af49; r03 and r06 on commit 6a28e8f; r08 on the flow of
+commit 909ba2c. Synthesis slack (r02)
 is the synthesis tool's own layout estimate. Run r07's slacks are the
 worst functional paths, without scan paths.
 
@@ -147,3 +153,31 @@ against 482 mm). The halves failed global placement by 2.1 ns and then
 detailed placement. We keep the strips, which follow the
 specification's tree layout. The choice is to be confirmed once the tree
 is built.
+
+r08: slice to GDS and its first sign-off
+----------------------------------------
+
+The slice's tree is built from the clock pin at the middle of the ingress
+edge with SLVT buffers, priced at M5's wire values, and its skew bounded
+at 15 ps. Without the bound the tree builder clocked the macros 30 to
+40 ps ahead of the registers. Hanging the macro clock gates on leaf nets
+by hand made it worse (macro pins at 300 to 330 ps, setup near 10 ps).
+After the tree the constraints are read again with the tree marked as
+built, setup is repaired with 20 ps of margin and hold at SS and FF, with
+15 ps of margin on functional paths and 8 ps on the rest. A flat 15 ps
+took 4,386 cells, mostly on scan hops, and put the slice at 54.5%.
+
+Global routing with a quarter of every layer held back gave the lowest
+peak (97% in the mask macro's channel) and no overflow; two other sets
+peaked at 102% and 109%. Detailed routing left no violation. The routed
+slice has 26,129 cells (465 port buffers, 316 tree buffers, 2,553 hold
+cells) and lands at 53.18% by the specification's count.
+
+The whole sign-off run passed every timing, layout and deck check:
+setup +134.8 ps, hold +24.2 ps at SS and +7.8 ps at FF, clock latency
+148 ps with 11.6 ps of skew, clock slew 26.8 ps at typical, IR drop
+0.45% against 0.8%, power 44.3 mW, DRC and LVS clean. It failed on
+mutants (73.3% of all and 45% of control mutants caught) and on the
+missing record row. The report's excerpt is signoff/reports/ssc_slice_r08.txt.
+The sign-off's ``utilisation_pct`` of 76.3% divides by the row area;
+``make check-floorplan-routed`` gives the specification's 53.18%.

@@ -20,3 +20,12 @@ help::
 	@echo "  check-lines48             workload and sixteen-line interleave of the top bench at LINES = 48"
 	@echo "  check-latency             acceptance to staging write, first and second wave, at most 8 edges"
 	@echo "  check-scan-slice          scan shift through every chain of $(SLICE_DIR)/7_dplace.v"
+
+# The same floorplan check on the routed slice, without the planned growth
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(SLICE_DIR)/11_final.odb
+	@CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DB=$(SLICE_DIR)/11_final.odb
+
+help::
+	@echo "  check-floorplan-routed    the floorplan check on the routed slice"
+	@echo "  route-slice, final-slice  the slice's tree and routing, and its final DEF, netlist and GDS"
