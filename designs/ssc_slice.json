@@ -46,7 +46,9 @@
       "+test=flush",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset"
+      "+test=reset",
+      "+test=lines",
+      "+test=age"
     ]
   },
   "spec": "doc/specification.rst",

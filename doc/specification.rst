@@ -145,8 +145,9 @@ one of these holds:
 
 - full
 - aged: it is the oldest open line and its age has reached
-  ``DRAIN_TIMEOUT``, or it is the oldest open line and fewer than four
-  lines are free
+  ``DRAIN_TIMEOUT``, or it is the oldest open line and fewer than 16
+  lines are free (pressure eviction). A run of 16 misses then still
+  finds a line while the drain frees one every second cycle.
 - flushed: ``ctl_flush_req`` is high
 
 The drain takes one eligible line per two cycles: full lines first,

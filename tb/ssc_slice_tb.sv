@@ -82,6 +82,8 @@ module ssc_slice_tb;
   int unsigned gap_left;
   bit          flush_request;
   bit          l2_hold;
+  bit          l2_budget_mode;   // l2_ready only while granted beats remain
+  int unsigned l2_budget;
   int unsigned l2_ready_percent;
   bit [15:0]   timeout;
   int unsigned credit_stalls;      // cycles with an element ready and no credit
@@ -118,7 +120,10 @@ module ssc_slice_tb;
     end
     ctl_flush_req = flush_request;
     cfg_timeout = timeout;
-    l2_ready = !l2_hold && ready_random.percent(l2_ready_percent);
+    if (l2_budget_mode)
+      l2_ready = l2_budget != 0;
+    else
+      l2_ready = !l2_hold && ready_random.percent(l2_ready_percent);
   end
 
   // MONITOR STATE
@@ -148,6 +153,17 @@ module ssc_slice_tb;
   bit          previous_request;
   int unsigned request_high_since;
   int unsigned l2_valid_cycles;
+  int unsigned credit_cycles[$];   // edges that saw an ing_credit pulse, newest last
+
+  bit          order_check;        // every line must be the next one the test predicted
+  bit [30:0]   expected_tag[$];
+  bit [63:0]   expected_mask[$];
+
+  bit          beat_seen;          // the beat registers have been loaded since reset
+  logic [34:0] last_addr;
+  logic [255:0] last_data;
+  logic [31:0] last_mask;
+  logic        last_last;
 
   bit          seen_flush_done;
   bit          seen_l2_valid;
@@ -172,6 +188,8 @@ module ssc_slice_tb;
   function automatic void take_l2_beat(bit [34:0] addr, bit [255:0] data, bit [31:0] mask);
     string       reason;
     int unsigned first_cycle;
+    if (l2_budget != 0)
+      l2_budget--;
     l2_image.write_beat(addr, data, mask);
     last_l2_cycle = cycle;
     if (!addr[0]) begin
@@ -201,6 +219,17 @@ module ssc_slice_tb;
     if (early_check && {mask, beat0_mask} != 64'hFFFF_FFFF_FFFF_FFFF && beat0_cycle - first_cycle < int'(timeout))
       fail($sformatf("line 0x%08h with mask 0x%016h drained %0d cycles after its first element, not full, not aged and not flushed",
                      addr[34:4], {mask, beat0_mask}, beat0_cycle - first_cycle));
+    if (order_check) begin
+      if (expected_tag.size() == 0)
+        fail($sformatf("line 0x%08h with mask 0x%016h reached L2 where no take was expected", addr[34:4], {mask, beat0_mask}));
+      else begin
+        if (expected_tag[0] != addr[34:4] || expected_mask[0] != {mask, beat0_mask})
+          fail($sformatf("line 0x%08h with mask 0x%016h reached L2 where line 0x%08h with mask 0x%016h was expected",
+                         addr[34:4], {mask, beat0_mask}, expected_tag[0], expected_mask[0]));
+        void'(expected_tag.pop_front());
+        void'(expected_mask.pop_front());
+      end
+    end
     if (lines_of_tag.exists(addr[34:4]))
       lines_of_tag[addr[34:4]]++;
     else
@@ -214,6 +243,7 @@ module ssc_slice_tb;
     if (quiet || rst_n !== 1'b1) begin
       held = 1'b0;
       beat1_due = 1'b0;
+      beat_seen = 1'b0;
       if (quiet && l2_valid !== 1'b0)
         fail($sformatf("l2_valid is %b in reset", l2_valid));
       if (!quiet && l2_valid === 1'b1 && l2_ready === 1'b1)
@@ -227,6 +257,19 @@ module ssc_slice_tb;
         fail($sformatf("beat 0x%09h changed while waiting for l2_ready", held_addr));
     end
     held = 1'b0;
+
+    // The beat registers load only with a beat, so every field holds while
+    // l2_valid is low.
+    if (l2_valid !== 1'b1 && beat_seen &&
+        (l2_addr !== last_addr || l2_data !== last_data || l2_mask !== last_mask || l2_last !== last_last))
+      fail($sformatf("l2 fields changed while l2_valid was low, address 0x%09h after 0x%09h", l2_addr, last_addr));
+    last_addr = l2_addr;
+    last_data = l2_data;
+    last_mask = l2_mask;
+    last_last = l2_last;
+    if (l2_valid === 1'b1)
+      beat_seen = 1'b1;
+
     if (beat1_due) begin
       beat1_due = 1'b0;
       if (l2_valid !== 1'b1 || l2_addr[0] !== 1'b1)
@@ -288,6 +331,9 @@ module ssc_slice_tb;
         credits++;
         if (credits > 8)
           fail("ing_credit pulse with no element outstanding");
+        credit_cycles.push_back(cycle);
+        if (credit_cycles.size() > 8)
+          void'(credit_cycles.pop_front());
       end
 
       // Flush, before this edge's L2 beat
@@ -303,10 +349,16 @@ module ssc_slice_tb;
       if (ctl_flush_done === 1'b1 && scoreboard.empty())
         scoreboard.settle();
 
-      // Idle
-      if (ctl_idle === 1'b1 && scoreboard.oldest_pending(oldest_cycle, oldest_serial) && cycle - oldest_cycle > 4)
+      // Both outputs register the same emptiness at the same edge, so done is
+      // exactly the sampled request and idle.
+      if (reset_high_edges >= 3 && ctl_flush_done !== (previous_request && ctl_idle === 1'b1))
+        fail($sformatf("ctl_flush_done is %b with the request %b at the previous edge and ctl_idle %b",
+                       ctl_flush_done, previous_request, ctl_idle));
+
+      // Idle, registered one edge after the slice fills or empties
+      if (ctl_idle === 1'b1 && scoreboard.oldest_pending(oldest_cycle, oldest_serial) && cycle - oldest_cycle >= 2)
         fail($sformatf("ctl_idle is high while the element sent at edge %0d is not at L2", oldest_cycle));
-      if (ctl_idle !== 1'b1 && surely_empty() && cycle - last_l2_cycle > 8 && cycle - last_send_cycle > 8)
+      if (ctl_idle !== 1'b1 && surely_empty() && cycle - last_l2_cycle >= 2 && cycle - last_send_cycle >= 2)
         fail("ctl_idle is low with nothing held");
     end
     if (ctl_flush_req === 1'b1 && !previous_request)
@@ -932,6 +984,528 @@ module ssc_slice_tb;
     finish_traffic();
   endtask
 
+  // LINE MODEL
+  // The lines test keeps all 64 lines held and stops the bank between
+  // steps. Each take of the drain then follows from the specification alone
+  // (full lines first, lowest index first, then the oldest open line while
+  // fewer than 16 lines are free), and a miss takes the lowest free line.
+  // The model predicts every line at L2.
+
+  bit [30:0]   model_tag [64];
+  bit          model_valid [64];
+  bit          model_open [64];
+  bit [63:0]   model_mask [64];
+  int unsigned model_age [64];
+  int unsigned model_allocations;
+  int          model_slot;              // taken line waiting for its read
+  bit [30:0]   round_tags [$];
+  bit [30:0]   tag_list [$];            // walking bits first, then random pairs
+  int unsigned tag_next;
+
+  function automatic void model_clear();
+    for (int line = 0; line < 64; line++) begin
+      model_valid[line] = 1'b0;
+      model_open[line] = 1'b0;
+      model_mask[line] = '0;
+    end
+    model_allocations = 0;
+    model_slot = -1;
+  endfunction
+
+  function automatic int model_find(bit [30:0] tag);
+    for (int line = 0; line < 64; line++)
+      if (model_open[line] && model_tag[line] == tag)
+        return line;
+    return -1;
+  endfunction
+
+  function automatic int model_held();
+    int count = 0;
+    for (int line = 0; line < 64; line++)
+      count += int'(model_valid[line]);
+    return count;
+  endfunction
+
+  function automatic int model_lowest_free();
+    for (int line = 0; line < 64; line++)
+      if (!model_valid[line])
+        return line;
+    return -1;
+  endfunction
+
+  function automatic bit model_full(int line);
+    return model_mask[line] == 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  // Sends one element and applies it to its line. A miss takes the lowest
+  // free line.
+  task automatic model_send(bit [30:0] tag, int word, bit [7:0] be, int unsigned gap = 0);
+    int line = model_find(tag);
+    if (line < 0) begin
+      line = model_lowest_free();
+      if (line < 0) begin
+        fail($sformatf("test error: a miss for 0x%08h with every line held", tag));
+        return;
+      end
+      model_valid[line] = 1'b1;
+      model_open[line] = 1'b1;
+      model_tag[line] = tag;
+      model_mask[line] = '0;
+      model_age[line] = model_allocations++;
+      round_tags.push_back(tag);
+    end
+    model_mask[line] |= 64'(be) << (8 * word);
+    push(tag, word, random.next(), be, gap);
+  endtask
+
+  function automatic void model_take(int line);
+    model_open[line] = 1'b0;
+    expected_tag.push_back(model_tag[line]);
+    expected_mask.push_back(model_mask[line]);
+  endfunction
+
+  function automatic int model_oldest(int skip = -1);
+    int oldest = -1;
+    for (int line = 0; line < 64; line++)
+      if (model_open[line] && line != skip && (oldest < 0 || model_age[line] < model_age[oldest]))
+        oldest = line;
+    return oldest;
+  endfunction
+
+  function automatic int model_pick();
+    for (int line = 0; line < 64; line++)
+      if (model_open[line] && model_full(line))
+        return line;
+    if (model_held() <= 48)
+      return -1;
+    return model_oldest();
+  endfunction
+
+  // Grants the two beats of the line at the output. The line behind it moves
+  // to the output, and the drain reads and frees its slot line and takes the
+  // next one at the edge of that read.
+  function automatic void model_step();
+    l2_budget += 2;
+    if (model_slot >= 0)
+      model_valid[model_slot] = 1'b0;
+    model_slot = model_pick();
+    if (model_slot >= 0)
+      model_take(model_slot);
+  endfunction
+
+  // The oldest line that holds only its first element. The oldest open line
+  // is never a target, so that a target that is not found full in time is
+  // passed over for a line that the model can tell apart.
+  function automatic int pick_target();
+    int anchor = model_oldest();
+    int target = -1;
+    int first_word;
+    for (int line = 0; line < 64; line++) begin
+      if (!model_open[line] || line == anchor)
+        continue;
+      first_word = -1;
+      for (int w = 0; w < 8; w++)
+        if (model_mask[line] == 64'hFF << (8 * w))
+          first_word = w;
+      if (first_word >= 0 && (target < 0 || model_age[line] < model_age[target]))
+        target = line;
+    end
+    return target;
+  endfunction
+
+  function automatic int first_word_of(int line);
+    for (int w = 0; w < 8; w++)
+      if (model_mask[line][8*w +: 8] != 8'h00)
+        return w;
+    return 0;
+  endfunction
+
+  function automatic bit [30:0] next_tag(bit invert);
+    bit [30:0] tag = tag_list[tag_next];
+    if (tag_next + 1 < tag_list.size())
+      tag_next++;
+    else
+      fail("test error: the tag list ran out");
+    return invert ? ~tag : tag;
+  endfunction
+
+  // Walking ones, each beside a tag one bit away, then random pairs that
+  // differ in one bit. The second round sends their complements.
+  function automatic void make_tags();
+    bit        used [bit [30:0]];
+    bit [30:0] tag;
+    bit [30:0] flip;
+    tag_list.delete();
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      tag = 31'(1) << bit_index;
+      tag_list.push_back(tag);
+      tag_list.push_back(tag | (31'(1) << ((bit_index + 1) % 31)));
+    end
+    foreach (tag_list[i])
+      used[tag_list[i]] = 1'b1;
+    while (tag_list.size() < 1000) begin
+      tag = fresh_tag();
+      flip = tag ^ (31'(1) << (tag_list.size() / 2 % 31));
+      if (!used.exists(tag) && !used.exists(flip) && !used.exists(~tag) && !used.exists(~flip)) begin
+        used[tag] = 1'b1;
+        used[flip] = 1'b1;
+        tag_list.push_back(tag);
+        tag_list.push_back(flip);
+      end
+    end
+  endfunction
+
+  // Three full lines fill the drain behind the stopped bank: the first two
+  // are read and freed, the third waits in the slot. Then one element goes
+  // to every free line, so all 64 lines are held. Misses are two cycles
+  // apart, so each takes the first line of the free pair.
+  task automatic lines_setup(bit invert);
+    bit [30:0] tag;
+    model_clear();
+    round_tags.delete();
+    expected_tag.delete();
+    expected_mask.delete();
+    lines_of_tag.delete();
+    timeout = 16'hFFFF;
+    l2_budget = 0;
+    l2_budget_mode = 1'b1;
+    order_check = 1'b1;
+    tag_next = 0;
+    for (int line = 0; line < 3; line++) begin
+      tag = 31'h5A5A_5A00 | 31'(line);
+      for (int w = 0; w < 8; w++)
+        model_send(invert ? ~tag : tag, w, 8'hFF);
+    end
+    wait_sent();
+    wait_cycles(30);
+    for (int line = 0; line < 3; line++)
+      model_take(line);
+    model_valid[0] = 1'b0;
+    model_valid[1] = 1'b0;
+    model_slot = 2;
+    for (int i = 0; i < 63; i++)
+      model_send(next_tag(invert), i % 8, 8'hFF, 1);
+    wait_sent();
+    wait_cycles(10);
+  endtask
+
+  task automatic lines_refill(bit invert, int word);
+    while (model_held() < 64 && failures == 0) begin
+      model_send(next_tag(invert), word % 8, 8'hFF);
+      wait_sent();
+      wait_cycles(4);
+    end
+  endtask
+
+  // Lets the drain run dry in the order the model expects, then flushes.
+  task automatic lines_finish(string label);
+    int unsigned waited = 0;
+    l2_budget = 2 * expected_tag.size();
+    while (expected_tag.size() != 0 && waited < 200) begin
+      @(tick);
+      waited++;
+    end
+    order_check = 1'b0;
+    l2_budget_mode = 1'b0;
+    l2_ready_percent = 100;
+    run_flush();
+    foreach (round_tags[i])
+      if (!lines_of_tag.exists(round_tags[i]) || lines_of_tag[round_tags[i]] != 1)
+        fail($sformatf("%s: tag 0x%08h reached L2 as %0d lines, expected one", label, round_tags[i],
+                       lines_of_tag.exists(round_tags[i]) ? lines_of_tag[round_tags[i]] : 0));
+  endtask
+
+  // The writes of one target after its first element, all in consecutive
+  // cycles. Some targets on lines already tested leave a byte out.
+  task automatic target_writes(int unsigned index, int line, bit fills);
+    bit [30:0] tag = model_tag[line];
+    int        first_word = first_word_of(line);
+    int        word;
+    for (int k = 1; k < 8; k++) begin
+      word = (first_word + k) % 8;
+      if (!fills)
+        model_send(tag, word, k == 4 ? 8'hEF : 8'hFF);
+      else case (index % 4)
+        1: begin
+          model_send(tag, word, 8'h0F);
+          model_send(tag, word, 8'hF0);
+        end
+        2: begin
+          if (k == 7) begin
+            model_send(tag, word, 8'h81);
+            model_send(tag, word, 8'h18);
+            model_send(tag, word, 8'h66);
+          end
+          else
+            model_send(tag, word, 8'hFF);
+        end
+        default:
+          model_send(tag, word, 8'hFF);
+      endcase
+    end
+  endtask
+
+  // Recheck round. Each step grants the beats with the target's first hit
+  // timed so that the drain's read takes the mask port from it. The hits
+  // that follow on the same line cannot know the mask either, so the line
+  // can only be found full by the recheck engine, before the next step must
+  // take it.
+  task automatic lines_recheck(bit invert);
+    bit          covered [64] = '{default: 1'b0};
+    bit          tried [64] = '{default: 1'b0};
+    int unsigned covered_count = 0;
+    int unsigned low_count = 0;
+    int unsigned index = 0;
+    int          line;
+    bit          fills;
+    lines_setup(invert);
+    for (int step = 0; step < 200 && covered_count < 64 && failures == 0; step++) begin
+      model_step();
+      line = pick_target();
+      if (line >= 0) begin
+        fills = !covered[line] || index % 5 != 2;
+        target_writes(index, line, fills);
+        if (!covered[line]) begin
+          covered[line] = 1'b1;
+          covered_count++;
+        end
+        index++;
+      end
+      wait_sent();
+      wait_cycles(16);
+      lines_refill(invert, index % 8);
+    end
+    if (failures == 0 && covered_count < 64)
+      fail($sformatf("recheck round: only %0d of 64 lines were filled through the recheck", covered_count));
+    for (int round = 0; round < 120 && low_count < 63 && failures == 0; round++)
+      lines_priority(invert, round, tried, low_count);
+    if (failures == 0 && low_count < 63)
+      fail($sformatf("recheck round: only %0d of 63 lines took the low part of the priority case", low_count));
+    lines_finish("recheck round");
+  endtask
+
+  // Recheck priority. A high line with seven known writes gets its last
+  // word in the middle of a run of hits on a lower line, and the drain's
+  // reads take the port from the first hit of each. Only the high line has
+  // seven earlier writes, so only it may be marked, and it must be found
+  // full while the low line is still being written. Every line but the
+  // last takes the low part once.
+  task automatic lines_priority(bit invert, int round, ref bit tried [64], ref int unsigned low_count);
+    bit          single [64];
+    int          high = -1;
+    int          low = -1;
+    int          high_word;
+    int          low_word;
+    bit          high_full;
+    int          first = model_oldest();
+    int          second = model_oldest(first);
+    int unsigned start;
+
+    // Lines with only their first element, but for the two oldest, which the
+    // drain's two reads below take
+    for (int line = 0; line < 64; line++)
+      single[line] = model_open[line] && model_mask[line] == 64'hFF << (8 * first_word_of(line)) &&
+                     line != first && line != second;
+    for (int pass = 0; pass < 2 && high < 0; pass++)
+      for (int line = 0; line < 64 && high < 0; line++)
+        if (single[line] && (pass == 1 || !tried[line])) begin
+          low = line;
+          for (int above = line + 1; above < 64 && high < 0; above++)
+            if (single[above])
+              high = above;
+        end
+    if (high < 0) begin
+      fail("test error: no pair of lines for the recheck priority case");
+      return;
+    end
+    if (!tried[low]) begin
+      tried[low] = 1'b1;
+      low_count++;
+    end
+
+    high_word = first_word_of(high);
+    for (int k = 1; k < 7; k++)
+      model_send(model_tag[high], (high_word + k) % 8, 8'hFF);
+    high_word = (high_word + 7) % 8;
+    wait_sent();
+    wait_cycles(12);
+
+    model_step();
+    model_step();
+    low_word = (first_word_of(low) + 1 + round) % 8;
+    model_send(model_tag[low], low_word, 8'h0F);
+    model_send(model_tag[low], low_word, 8'h30);
+    model_send(model_tag[high], high_word, 8'hFF);
+    for (int k = 0; k < 6; k++)
+      model_send(model_tag[low], (low_word + 1 + k) % 8, 8'h01 << k);
+    high_full = model_full(high);
+    start = cycle;
+    wait_sent();
+    while (cycle < start + 9)
+      @(tick);
+    model_step();
+    if (!high_full || model_slot != high)
+      fail($sformatf("test error: line %0d was not the next take of the recheck priority case", high));
+    wait_cycles(16);
+    lines_refill(invert, round);
+  endtask
+
+  // Fill round. Targets are filled with known masks (a mask read, then
+  // forwarding), and the beats are granted so that the drain takes a line
+  // two edges after its last write: only a line found full by then is
+  // taken. Every fifth step fills three targets, whose takes must follow
+  // their line numbers. An idle step lets the oldest line go when it is the
+  // last one left untested.
+  task automatic lines_fill(bit invert);
+    bit          covered [64] = '{default: 1'b0};
+    int unsigned covered_count = 0;
+    int unsigned index = 0;
+    int          line;
+    int          anchor;
+    int          group;
+    lines_setup(invert);
+    for (int step = 0; step < 200 && covered_count < 64 && failures == 0; step++) begin
+      group = step % 5 == 4 ? 3 : 1;
+      for (int target = 0; target < group; target++) begin
+        line = pick_target();
+        anchor = model_oldest();
+        if (line < 0 || (covered[line] && !covered[anchor]))
+          break;
+        target_writes(index, line, 1'b1);
+        if (!covered[line]) begin
+          covered[line] = 1'b1;
+          covered_count++;
+        end
+        index++;
+      end
+      wait_sent();
+      wait_cycles(2);
+      for (int take = 0; take < group; take++) begin
+        model_step();
+        wait_cycles(10);
+      end
+      lines_refill(invert, index % 8);
+    end
+    if (failures == 0 && covered_count < 64)
+      fail($sformatf("fill round: only %0d of 64 lines were filled with known masks", covered_count));
+    lines_finish("fill round");
+  endtask
+
+  // Pair round. With nothing full, each step takes the oldest line, so lines
+  // leave in the order they were allocated. A freed line is held back until
+  // the next line up is free too, for every pair of neighbours (k, k+1): two
+  // free lines then meet in every node of the free-pair tree. With only that
+  // pair free, two misses in consecutive cycles must both go through at once.
+  task automatic lines_pairs(bit invert);
+    bit          paired [63] = '{default: 1'b0};
+    int unsigned paired_count = 0;
+    int          low;
+    int          free_count;
+    int unsigned first_edge;
+    lines_setup(invert);
+    for (int step = 0; step < 260 && paired_count < 63 && failures == 0; step++) begin
+      model_step();
+      wait_cycles(10);
+      while (failures == 0) begin
+        free_count = 64 - model_held();
+        low = model_lowest_free();
+        if (free_count == 0)
+          break;
+        if (free_count == 2 && !model_valid[low + 1]) begin
+          model_send(next_tag(invert), step % 8, 8'hFF);
+          model_send(next_tag(invert), (step + 3) % 8, 8'hFF);
+          wait_sent();
+          first_edge = last_send_cycle - 1;
+          wait_cycles(4);
+          if (credit_cycles.size() < 2 || credit_cycles[$ - 1] != first_edge + 2 || credit_cycles[$] != first_edge + 3)
+            fail($sformatf("lines %0d and %0d free: two misses sent at edges %0d and %0d returned credit at %0d and %0d",
+                           low, low + 1, first_edge, first_edge + 1,
+                           credit_cycles.size() < 2 ? 0 : credit_cycles[$ - 1], credit_cycles.size() < 1 ? 0 : credit_cycles[$]));
+          if (!paired[low]) begin
+            paired[low] = 1'b1;
+            paired_count++;
+          end
+          break;
+        end
+        if (free_count == 1 && low < 63 && !paired[low] && model_valid[low + 1])
+          break;
+        model_send(next_tag(invert), step % 8, 8'hFF);
+        wait_sent();
+        wait_cycles(4);
+      end
+    end
+    if (failures == 0 && paired_count < 63)
+      fail($sformatf("pair round: only %0d of 63 pairs were tested", paired_count));
+    lines_finish("pair round");
+  endtask
+
+  task automatic test_lines();
+    l2_ready_percent = 100;
+    make_tags();
+    lines_recheck(1'b0);
+    lines_fill(1'b1);
+    lines_pairs(1'b0);
+    finish_traffic();
+  endtask
+
+  // AGE ORDER
+  // Beat 0 of an aged line is accepted DRAIN_TIMEOUT + AGE_TO_BEAT edges
+  // after its element: the line is written one edge after the element, is
+  // aged DRAIN_TIMEOUT edges later, and the registered age test, the take,
+  // the read and the beat register follow.
+  localparam int unsigned AGE_TO_BEAT = 5;
+
+  // 66 lines, one element each, a fixed number of cycles apart, behind a
+  // stopped bank: the age order then fills 63 slots. The bank is released
+  // before the first line ages. The oldest lines leave at once under
+  // pressure, and every later one exactly when it has aged.
+  task automatic test_age();
+    bit [15:0]   values [2] = '{16'd400, 16'd1000};
+    int unsigned spacings [2] = '{4, 12};
+    bit [30:0]   tags [$];
+    int unsigned sent [$];
+    int unsigned early;
+    int          delta;
+    l2_ready_percent = 100;
+    foreach (values[v]) begin
+      timeout = values[v];
+      tags.delete();
+      sent.delete();
+      l2_hold = 1'b1;
+      for (int k = 0; k < 66; k++) begin
+        tags.push_back(fresh_tag());
+        push(tags[k], k % 8, random.next(), 8'(random.range(1, 255)), k == 0 ? 0 : spacings[v] - 1);
+        wait_sent();
+        sent.push_back(last_send_cycle);
+      end
+      while (cycle < sent[0] + values[v] - 100)
+        @(tick);
+      l2_hold = 1'b0;
+      while (cycle < sent[65] + values[v] + AGE_TO_BEAT + 20)
+        @(tick);
+      early = 0;
+      foreach (tags[k]) begin
+        if (!line_drain_cycle.exists(tags[k])) begin
+          fail($sformatf("DRAIN_TIMEOUT %0d: line %0d of the age order not at L2 %0d cycles after its element",
+                         values[v], k, cycle - sent[k]));
+          continue;
+        end
+        delta = int'(line_drain_cycle[tags[k]]) - int'(sent[k]) - int'(values[v]);
+        if (k > 0 && line_drain_cycle.exists(tags[k - 1]) && line_drain_cycle[tags[k]] <= line_drain_cycle[tags[k - 1]])
+          fail($sformatf("DRAIN_TIMEOUT %0d: line %0d of the age order left before line %0d", values[v], k, k - 1));
+        if (delta < int'(AGE_TO_BEAT) && early == k)
+          early++;
+        else if (delta != int'(AGE_TO_BEAT))
+          fail($sformatf("DRAIN_TIMEOUT %0d: line %0d of the age order reached L2 %0d cycles after its element, expected %0d",
+                         values[v], k, delta + int'(values[v]), values[v] + AGE_TO_BEAT));
+      end
+      if (early > 24)
+        fail($sformatf("DRAIN_TIMEOUT %0d: %0d lines left before they aged", values[v], early));
+      run_flush();
+    end
+    finish_traffic();
+  endtask
+
   // RUN
 
   function automatic void finish_run();
@@ -971,8 +1545,12 @@ module ssc_slice_tb;
     gap_left = 0;
     flush_request = 1'b0;
     l2_hold = 1'b0;
+    l2_budget_mode = 1'b0;
+    l2_budget = 0;
     l2_ready_percent = 100;
     timeout = 16'h0100;
+    order_check = 1'b0;
+    beat_seen = 1'b0;
     reset_low_edges = 0;
     reset_high_edges = 0;
     armed = 1'b0;
@@ -1029,6 +1607,8 @@ module ssc_slice_tb;
       "flush":      test_flush();
       "random":     test_random();
       "reset":      test_reset();
+      "lines":      test_lines();
+      "age":        test_age();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
