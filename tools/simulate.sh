@@ -1,14 +1,12 @@
 #!/bin/bash
-# Four-state RTL simulation for the project's own scripts.
-# simulate.sh TOP SEED START FILES... PLUSARGS...
-# START is "unknown" (every register, memory and variable starts unknown)
-# or "random:MODULE" (MODULE and below start from a random two-state value).
 set -u
 top=$1
 seed=$2
 start=$3
 shift 3
 
+# START: unknown (every register, memory and variable starts unknown) or
+# random:MODULE (MODULE and below start from a random two-state value)
 options=(sim --timescale 1ns/1ps --top "$top" --seed "$seed")
 case $start in
   unknown)
