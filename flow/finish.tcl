@@ -45,6 +45,11 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] {
 foreach gds $cell_gds {
   lappend merge --gds $gds
 }
+if {[info exists block_gds]} {
+  foreach gds $block_gds {
+    lappend merge --block-gds $gds
+  }
+}
 puts [exec {*}$merge 2>@1]
 
 # TIMING ON EXTRACTED WIRES

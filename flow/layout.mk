@@ -51,9 +51,12 @@ $(BUILD)/%/7_dplace.v $(BUILD)/%/7_dplace.def: $(BUILD)/%/7_dplace.odb
 
 # ABSTRACT VIEWS
 # The slice's timing views, one corner a session, and its abstract LEF,
-# which the SS session writes.
-$(SLICE_DIR)/views/views.sig: $(SLICE_DIR)/7_dplace.odb FORCE
-	$(call signature,$(SLICE_DIR)/7_dplace.odb flow/views.tcl $(LAYOUT_COMMON) flow/settings/ssc_slice.tcl \
+# which the SS session writes. They come from the routed slice and its
+# extracted wires, so that the top sees the built tree's latency.
+SLICE_VIEW_SOURCES := $(SLICE_DIR)/11_final.odb $(SLICE_DIR)/final.spef
+
+$(SLICE_DIR)/views/views.sig: $(SLICE_VIEW_SOURCES) FORCE
+	$(call signature,$(SLICE_VIEW_SOURCES) flow/views.tcl $(LAYOUT_COMMON) flow/settings/ssc_slice.tcl \
 		constraints/ssc_slice.sdc,corners=$(LAYOUT_CORNERS) $(TOOL_VERSIONS))
 
 $(SLICE_DIR)/views/ssc_slice_%.lib: $(SLICE_DIR)/views/views.sig
@@ -117,20 +120,66 @@ doc/images/%_placed.png: $(BUILD)/%/7_dplace.def flow/image.tcl
 doc-images: doc/images/ssc_slice_placed.png doc/images/ssc_top_placed.png
 
 # CLOCK TREE TO GDS
-# Stages 8 to 11 of the slice. From the tree on each stage times the slow
+# Stages 8 to 11 of both levels. From the tree on each stage times the slow
 # and the fast corner in one session. The final stage fills the rows, writes
-# the DEF and netlist that sign-off reads and streams the GDS.
+# the DEF and netlist that sign-off reads and streams the GDS. The top builds
+# its own clock structure around the slices, and its GDS takes in the
+# slice's for the eight instances.
 BACKEND_COMMON := flow/corners.tcl $(wildcard tools/layout/hooks/*.tcl)
+CLOCK_TREE_SCRIPT_ssc_slice := flow/cts.tcl
+CLOCK_TREE_SCRIPT_ssc_top := flow/cts_top.tcl
+FINAL_INPUTS_ssc_top := $(SLICE_DIR)/final.gds
 
-$(eval $(call layout_stage,ssc_slice,8_cts,flow/cts.tcl,$(SLICE_DIR)/7_dplace.odb $(BACKEND_COMMON)))
-$(eval $(call layout_stage,ssc_slice,9_groute,flow/global_route.tcl,$(SLICE_DIR)/8_cts.odb $(BACKEND_COMMON)))
-$(eval $(call layout_stage,ssc_slice,10_droute,flow/detail_route.tcl,$(SLICE_DIR)/9_groute.odb $(BACKEND_COMMON)))
-$(eval $(call layout_stage,ssc_slice,11_final,flow/finish.tcl,$(SLICE_DIR)/10_droute.odb $(BACKEND_COMMON) flow/gds_merge.py))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),8_cts,$(CLOCK_TREE_SCRIPT_$(level)),\
+	$(BUILD)/$(level)/7_dplace.odb $(BACKEND_COMMON))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),9_groute,flow/global_route.tcl,\
+	$(BUILD)/$(level)/8_cts.odb $(BACKEND_COMMON))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),10_droute,flow/detail_route.tcl,\
+	$(BUILD)/$(level)/9_groute.odb $(BACKEND_COMMON))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),11_final,flow/finish.tcl,\
+	$(BUILD)/$(level)/10_droute.odb $(BACKEND_COMMON) flow/gds_merge.py $(FINAL_INPUTS_$(level)))))
 
-SLICE_FINAL := $(addprefix $(SLICE_DIR)/final.,def v gds spef)
-$(SLICE_FINAL): $(SLICE_DIR)/11_final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/final.spef: $(BUILD)/%/11_final.odb
 	@test -f $@
 
-.PHONY: route-slice final-slice
+SLICE_FINAL := $(addprefix $(SLICE_DIR)/final.,def v gds spef)
+TOP_FINAL := $(addprefix $(TOP_DIR)/final.,def v gds spef)
+
+.PHONY: route-slice final-slice route-top final-top
 route-slice: $(SLICE_DIR)/10_droute.odb
 final-slice: $(SLICE_FINAL)
+route-top: $(TOP_DIR)/10_droute.odb
+final-top: $(TOP_FINAL)
+
+# CLOCK REPORT
+# Insertion and skew of the core clock over every register and macro clock
+# pin of both levels, on flat timing of the routed netlists at the slow
+# corner. A run that ends without its verdict line fails.
+CLOCK_DIR := $(BUILD)/clock
+CLOCK_INSERTION_LIMIT ?= 600
+CLOCK_SKEW_LIMIT ?= 100
+
+.PHONY: clock-report
+clock-report: $(TOP_FINAL) $(SLICE_FINAL)
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/clock_report.txt
+	@echo "clock report of the routed top, flat, at SS"
+	@$(call layout_env,ssc_top) TOP_NETLIST=$(CURDIR)/$(TOP_DIR)/final.v TOP_SPEF=$(CURDIR)/$(TOP_DIR)/final.spef \
+		SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final.v SLICE_SPEF=$(CURDIR)/$(SLICE_DIR)/final.spef CLOCK=clk \
+		INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(CURDIR)/$(CLOCK_DIR)/clock_report.txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1; \
+		status=$$?; cat $(CLOCK_DIR)/clock_report.txt 2>/dev/null || tail -n 20 $(CLOCK_DIR)/clock_report.log; \
+		grep -q "^verdict: PASS" $(CLOCK_DIR)/clock_report.txt 2>/dev/null && [ $$status -eq 0 ]
+
+# POWER SOURCES
+# The bumps of the top's grid as sign-off's feed points, written into its
+# configuration by flow/power_sources.py.
+.PHONY: power-sources
+power-sources: $(TOP_DIR)/3_pdn.odb
+	@python3 flow/power_sources.py --bumps $(TOP_DIR)/3_pdn.bumps --config signoff/ssc_top.toml
+
+help::
+	@echo "Top from the tree on:"
+	@echo "  route-top, final-top      the top's tree and routing, and its final DEF, netlist and GDS"
+	@echo "  clock-report              insertion and skew of clk over both levels, flat, on the routed top"
+	@echo "  power-sources             the top's bumps as sign-off's feed points in signoff/ssc_top.toml"

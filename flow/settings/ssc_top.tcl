@@ -73,3 +73,60 @@ set place_density 0.55
 # RVT stays out: placement would otherwise trade the synthesized LVT cells
 # for it wherever slack allows and spend the margin that the kit update needs.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# PORT BUFFERS
+# The L2 ports are left to the slices' own buffers. A 250 um l2_ready wire
+# adds about 50 ps at the fast corner. Sign-off reads the slices' clock
+# some 15 ps later than the flow does, and at 150 um left l2_ready with
+# under 1 ps of hold.
+set port_buffer BUFx2_ASAP7_75t_L
+set scan_ports {scan_in* scan_out*}
+set scan_repeater BUFx8_ASAP7_75t_L
+set scan_repeater_step 100.0
+set l2_ready_ports {l2_ready*}
+set l2_ready_min_length 250.0
+
+# CLOCK TREE
+# The trunk runs up the middle of the input column on M7 and along the
+# spine on M6, in the largest SLVT buffer, one at most every 100 um.
+set apb_clock_port pclk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_segment 100.0
+set clock_trunk_x [expr {$input_column / 2}]
+set clock_trunk_layers {M6 M7}
+# The registers' branches leave one trunk stage ahead of the root. From
+# the root itself the gated groups came out 47 ps later than the slices'
+# registers, which set the target for all.
+set clock_tap_stages 1
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 15.0
+set clock_wire_layer M5
+# A BUFx12f ahead of a tree root adds about 13 ps; a BUFx4 there added 47.
+set clock_delay_buffer BUFx12f_ASAP7_75t_SL
+set clock_delay_step 12.0
+set clock_delay_limit 30
+
+# TIMING REPAIR
+# Global routes read the clock trees 25 to 40 ps later than extraction
+# does, and the routed top reads setup 12 to 17 ps worse than repair left
+# it there. Port paths also carry the derates of a 380 ps clock, so setup
+# keeps 40 ps in hand. Hold needs no allowance for flat timing, since the
+# top is timed flat but for the slices.
+set repair_corners {SS FF}
+set setup_margin 40.0
+set hold_margin 10.0
+set shift_hold_margin 8.0
+set shift_hold_pins */SI
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_setup_floor -10.0
+
+# FINISH
+set fill_vts {L SL}
+set fill_masters {FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+set empty_gds_cells {fakeregfile_.*}
+set block_gds [list [file dirname $::env(SLICE_VIEW_DIR)]/final.gds]
