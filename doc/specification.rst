@@ -197,11 +197,12 @@ The outline follows from the macro row and the cell area:
 - width: nine macros of 8.36 um and five channels. With a core of
   118.044 um each channel is 8.532 um wide, above the 8 um that 208 pins
   on M3 and M5 need.
-- height: the scan-swapped cell area of the first synthesis is
-  3,782.6 um2. Placement repair adds 4% and the clock tree and hold
-  buffers 6%, which gives 4,170 um2 on the routed slice. With 2,106.7 um2
-  of macros at 53% utilization over a 118.044 um width the core is
-  100.44 um high, and the die 120.204 x 102.60 um with 1.08 um margins.
+- height: the scan-swapped cell area of the synthesis is 3,816.8 um2.
+  Placement repair adds 4% and the clock tree and hold buffers 6%, which
+  gives 4,207.7 um2 on the routed slice. With 2,106.7 um2 of macros at 53%
+  utilization over a 118.044 um width the core is 100.98 um high, and the
+  die 120.204 x 103.14 um with 1.08 um margins. The floorplan script
+  derives these from the netlist at every run.
 - the first cut of 118 x 88 um would have placed at 57.8%.
 
 Macro keep-outs are a full channel wide on both sides and 2.16 um above
@@ -223,7 +224,7 @@ ingress edge faces the spine and every write port its outer edge.
 ===================================== ====================
 Item                                  Size
 ===================================== ====================
-die                                   527.148 x 259.740 um
+die                                   527.148 x 260.820 um
 input column (west edge)              24.19 um wide
 spine between the rows                48.06 um high
 channels between neighbouring slices  6.372 um

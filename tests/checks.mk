@@ -29,3 +29,31 @@ check-floorplan-routed: $(SLICE_DIR)/11_final.odb
 help::
 	@echo "  check-floorplan-routed    the floorplan check on the routed slice"
 	@echo "  route-slice, final-slice  the slice's tree and routing, and its final DEF, netlist and GDS"
+
+# ROUTED DESIGN CHECKS
+# Flat timing, the SLVT share and the top's floorplan, on the final files as
+# they stand. These targets build nothing, and each script fails on a file
+# that is missing. PERIOD_PS, LIMIT_PCT and CHANNEL_MAX_UM on the command
+# line replace the period, the share limit and the channel bound.
+FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
+FLAT_SLICE_SPEF ?= $(SLICE_DIR)/final.spef
+
+.PHONY: check-flat-timing check-slvt check-floorplan-top
+
+check-flat-timing:
+	@OUT=$(BUILD)/flat TIMER=$(LAYOUT_TOOL) SDC=$(CONSTRAINTS)/ssc_top.sdc \
+		TOP_NETLIST=$(TOP_DIR)/final.v SLICE_NETLIST=$(SLICE_DIR)/final.v \
+		TOP_SPEF='$(FLAT_TOP_SPEF)' SLICE_SPEF='$(FLAT_SLICE_SPEF)' bash tests/flat/run.sh
+
+check-slvt:
+	@OUT=$(BUILD)/vt SLICE_DEF=$(SLICE_DIR)/final.def SLICE_NETLIST=$(SLICE_DIR)/final.v \
+		TOP_DEF=$(TOP_DIR)/final.def TOP_NETLIST=$(TOP_DIR)/final.v bash tests/vt/run.sh
+
+check-floorplan-top:
+	@OUT=$(BUILD)/floorplan_top TIMER=$(LAYOUT_TOOL) CHECK_DB=$(TOP_DIR)/11_final.odb \
+		SLICE_LEF=$(SLICE_VIEW_LEF) bash tests/floorplan/run.sh
+
+help::
+	@echo "  check-flat-timing         setup and hold of both routed levels flat, func and shift at SS and FF"
+	@echo "  check-slvt                SLVT share of the placed cells of each level and of the whole design"
+	@echo "  check-floorplan-top       the routed top against its floorplan, pin and layer targets"

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Landing checks: function of both levels, the slice's flow through
-# placement with its constraint, equivalence and floorplan checks, and the
-# early sign-off run of every level. The three groups run side by side.
 set -u
 cd "$(dirname "$0")/.." || exit 1
 

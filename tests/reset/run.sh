@@ -1,6 +1,4 @@
 #!/bin/bash
-# Reset runs of the testbenches from random register states in the simulator.
-# Every run must end in BENCH PASS with a zero exit code.
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 

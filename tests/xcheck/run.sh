@@ -1,7 +1,4 @@
 #!/bin/bash
-# Four-state run of ssc_top from unknown state: no control output may be
-# unknown once reset has acted. Each argument replaces the RTL file of the
-# same name, which is how a faulty copy is tried.
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
