@@ -26,12 +26,20 @@ r08 slice, tree and hold repair    8_cts      +109.4    0         +19.9     --  
 r08 slice, global route            9_groute   +91.0     0         +27.0     none         --    26,129 cells
 r08 slice, detailed route          11_final   +122.7    0         +23.7     none         0     26,129 cells
 r08 slice, sign-off                final      +134.8    0         +7.8 (FF) --           0     4,232 um2
+r10 top, tree and hold repair      8_cts      +49.6     0         +8.2 (FF) --           --    23,842 cells
+r10 top, global route              9_groute   +46.2     0         +1.7 (FF) none         --    29,101 cells
+r10 top, detailed route            11_final   +56.9     0         +8.9 (FF) none         0     29,101 cells
+r10 top, sign-off                  final      +65.5     0         +8.5      --           85,142 4,178 um2
+r09 whole design, flat (func SS)   final      +53.1     0         +8.2 (FF) --           --    238,133 cells
+r11 slice, recorded sign-off       final      +134.8    0         +7.8 (FF) --           0     4,232 um2
 === ============================== ========== ========= ========= ========= ============ ===== ============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
 worst corner (FF). Runs r01, r02 and r07 were made on the RTL of commit 44daf7a with the flow
 as in commit 755af49; r03 and r06 on commit 6a28e8f; r08 on the flow of
-commit 909ba2c. Synthesis slack (r02)
+commit 909ba2c; r09 and r10 on the flow of commit 9a906d5. Router
+violations are 0 at both levels; the top's DRC count is the deck's, in
+the 287 windows it sampled. Synthesis slack (r02)
 is the synthesis tool's own layout estimate. Run r07's slacks are the
 worst functional paths, without scan paths.
 
@@ -181,3 +189,94 @@ mutants (73.3% of all and 45% of control mutants caught) and on the
 missing record row. The report's excerpt is signoff/reports/ssc_slice_r08.txt.
 The sign-off's ``utilisation_pct`` of 76.3% divides by the row area;
 ``make check-floorplan-routed`` gives the specification's 53.18%.
+
+r09: checks of the routed design across the hierarchy
+-----------------------------------------------------
+
+Flat timing of both routed levels (the top netlist with the eight slices
+linked to the slice's netlist, each SPEF read, the slices' by path):
+
+===== ====== ========== ========== =================== ====================
+Mode  Corner Setup (ns) Hold (ns)  Into slices (s, h)  Out of slices (s, h)
+===== ====== ========== ========== =================== ====================
+func  SS     0.0531     0.0237     0.415, 0.112        0.336, 0.144
+func  FF     0.2356     0.0082     0.649, 0.038        0.576, 0.070
+shift SS     0.2538     0.0237     9.472, 0.112        9.393, 0.144
+shift FF     0.4822     0.0082     9.706, 0.038        9.633, 0.070
+===== ====== ========== ========== =================== ====================
+
+The worst setup path runs from ``elem_addr`` into the dispatch registers;
+the worst hold paths are scan hops inside the slices. OpenSTA on the same
+files gave 0.0572 ns setup and 0.0236 ns hold at func SS. The port
+budgets' reference register is chosen by a different rule in each timer,
+so port paths here can be up to 35 ps more pessimistic than at sign-off.
+
+Other checks on the same files:
+
+- latency (``check-latency``): 7 edges for the first wave, 8 for the
+  second, over 75 elements.
+- LINES 48 (``check-lines48``): workload and network runs pass,
+  ``FIGURE elements_per_cycle 8.000``.
+- scan shift (``check-scan-slice``): the four chains of the stitched
+  slice (1,494, 1,493, 1,494, 1,493 flops) return the pattern, the
+  1,493-flop chains complemented. The staging macros stand in as models
+  that only count edges, because during shift their enables follow the
+  shifting data.
+- SLVT share (``check-slvt``): 1.84% in a slice, 6.22% at the top, 2.37%
+  over the design.
+- top floorplan (``check-floorplan-top``): slices in place and orientation,
+  six channels of 6.372 um, pins on their edges, no wire above M7. It
+  fails on the clock pin, which stands 3.996 um from the south edge with
+  ``scan_in[32..35]`` and ``apb_pwdata[26..31]`` south of it.
+
+Each check was seen to fail on a bad input (a shorter period, a missing
+SPEF, a limit of 1%, a channel bound of 5 um, a stuck scan input).
+
+r10: top to GDS and its first sign-off
+--------------------------------------
+
+The slice's views now come from its routed layout, so the top sees the
+slice's clock latency (about 148 ps at the pin). The top's trunk is built
+by the flow: from the pin up the input column and along the spine to an
+H-tree on the eight slice pins, eleven ``BUFx16f`` buffers with a double
+width and spacing rule on M6 and M7. The top's registers are split into
+groups, each delayed until its mean arrival is within half a buffer of
+the slice pin arrival plus the slice's latency. Flat over every clock pin
+of both levels the insertion is 443.9 ps and the skew 34.1 ps.
+
+The layout run takes setup off the scan ports (r03), and repair then left
+slow buffer strings on the scan nets (the top failed func SS by 243 ps on
+20 scan-port endpoints in flat timing). The flow now places 203 fixed
+repeaters on them, about one every 100 um.
+
+The whole sign-off run took 30 minutes. Slack, clocks, routing, LVS, gate
+simulation, equivalence, power (24.8 mW, slices not counted) and mutants
+passed. It failed on:
+
+- structure: 18 unread inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:16]``),
+  which the specification leaves unused. They are now listed, and the
+  check passes in a rerun of that group.
+- crossings: 134 crossings were not listed. The list now names the
+  synchronizers, the resets and the two handshakes' data words, and the
+  check passes in the same rerun.
+- electrical: the 2,608 L2 ports reach the slices' pins with no buffer at
+  the top. The floorplan has no rows along the outer edges for them.
+- ir: 4.37% on VDD and 8.40% on VSS against 2.2%, worst in the input
+  column. The M8 mesh covers only the input column and the spine, and no
+  VSS bump stands over the input column.
+- drc: 84,745 V6 spacing markers in the M6 to M8 via arrays, 392 M7 width
+  markers on the joining bars and at the slice edges, 5 M9 spacing
+  markers.
+- levels and record: the slice's own run had judged an earlier GDS, and
+  neither level has a recorded run.
+
+The excerpt of the report is signoff/reports/ssc_top_r10.txt.
+
+r11: the slice's recorded sign-off
+----------------------------------
+
+With the slice bench strengthened against its mutants (29 of 30 and 19
+of 20 caught on the first draw, 30 and 20 on the second), the whole run
+of the slice on its current GDS ended SIGNOFF PASS, 27 checks passed and
+the rest not applicable, and wrote its figures to runs/signoff.csv. The
+figures are those of r08. The excerpt is signoff/reports/ssc_slice_r11.txt.

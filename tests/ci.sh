@@ -35,12 +35,12 @@ signoff_partial() {
 
 slice_function() {
   step slice slice-function signoff_partial signoff/ssc_slice.toml \
-    --only lock,design,bench,mutants -j 4 --out "$OUT/signoff/ssc_slice-function"
+    --only lock,design,bench,mutants,coverage -j 4 --out "$OUT/signoff/ssc_slice-function"
 }
 
 top_function() {
   step top top-function signoff_partial signoff/ssc_top.toml \
-    --only lock,design,bench,mutants -j 4 --out "$OUT/signoff/ssc_top-function"
+    --only lock,design,bench,mutants,coverage -j 4 --out "$OUT/signoff/ssc_top-function"
 }
 
 # Each step of the layout group needs the one before it.

@@ -14,78 +14,101 @@ top level `ssc_top` and eight copies of the hardened partition
 The placed slice: the staging macros stand along the write-port edge
 (south), the ingress edge faces the spine (north).
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed through detailed placement. Clock trees, routing, sign-off and the
-kit update ECO have not been run yet.
+**Status: not signed off.** Both levels are routed to GDS. The slice
+passes its whole recorded sign-off run (SIGNOFF PASS, run r11). The top's
+whole run (r10) still fails IR drop, DRC and the buffers at its L2 ports,
+and the kit update ECO and the hand-off views have not been started.
 
 ## Targets and results
 
-Figures come from the runs listed in [runs/](runs/README.rst), made on
-commit 6a28e8f unless the run says otherwise. Placement figures are at the
-slow corner with ideal clocks, before clock trees and hold repair. Every
-figure that rests on the staging macro's typical-only Liberty view is an
-estimate.
+Figures come from the runs in [runs/](runs/README.rst). Runs r08 to r10
+were made on the flow of commit 9a906d5 and the RTL of commit 44daf7a
+(the slice's pressure threshold from commit 75a2e96). Every figure that
+rests on the staging macro's typical-only Liberty view is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice +88.3 ps, top +33.3 ps WNS at detailed placement | r03 | open: no tree, no routing |
-| Hold at SS and FF | 8 ps uncertainty | slice -7.9 ps, top -6.4 ps before hold repair | r03 | open |
-| APB clock | 10 ns, asynchronous | constrained; early sign-off passes | r03 | open: not timed after routing |
-| Scan shift | 10 ns, full scan | 4 chains a slice, 4 at the top, stitched by placement | r01 | open: no shift simulation yet |
-| Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | in the SDC; early sign-off passes | r03 | open: not timed after the tree |
-| Clock insertion | 600 ps | about 490 to 531 ps (trial trunk plus trial slice tree) | r05 | open: estimate |
-| Clock skew across partitions | 100 ps | not measured | | open |
-| Latency to the staging write | 8 edges | 7 edges, 8 for a second dispatch wave, by construction | | open: not measured |
-| CAM search and allocate | one cycle | in one cycle; slice meets 943 ps at placement | r03 | open |
-| Throughput | 8 elements a cycle | `FIGURE elements_per_cycle 8.000` (top bench workload) | r04 | met on RTL |
-| SLVT share | 28% of cells at most | slice 1.6%, top 0.5% at synthesis | r02 | open: after routing |
-| Slice utilization | 52 to 54% | 50.63% placed, about 52.6% expected after tree and hold buffers | r03 | open |
-| Channels between slices | 12 um | 6.372 um | r03 | met in the floorplan |
-| Static IR drop | 3% (2.2% top, 0.8% slice) | not run | | open |
-| Cells | 26,000 a slice, 16,000 top, about 224,000 | 23,213 a slice, 20,788 top, 206,492 in all, placed | r03 | open: before tree |
-| Kit update ECO | no withdrawn cell, all targets at +10% wire capacitance | trial synthesis: +11% slice cells; trial placement -23 ps | r06 | open |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | setup +134.8 ps slice, +65.5 ps top (sign-off); +53.1 ps flat | r08, r10 | met at both levels and flat |
+| Hold at SS and FF | 8 ps uncertainty | +7.8 ps slice, +8.5 ps top (sign-off); +8.2 ps flat | r08, r10 | met |
+| APB clock | 10 ns, asynchronous | crossings bounded by 943 ps, listed and checked | r10 | met |
+| Scan shift | 10 ns, full scan | 4 chains a slice (1,493 and 1,494 flops), 4 at the top; shift simulation of the slice's chains passes; shift mode flat +253.8 ps setup | r09 | met in the slice; the top's chains are not simulated yet |
+| Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | sign-off's sdc and slack checks pass | r10 | met |
+| Clock insertion | 600 ps | 443.9 ps, flat over 53,048 clock pins | r10 | met |
+| Clock skew across partitions | 100 ps | 34.1 ps flat | r10 | met |
+| Latency to the staging write | 8 edges | 7 edges first wave, 8 second wave (`check-latency`) | r09 | met |
+| CAM search and allocate | one cycle | in one cycle, within the slice's setup slack | r08 | met |
+| Throughput | 8 elements a cycle | `FIGURE elements_per_cycle 8.000`, also at LINES 48 | r04, r09 | met on RTL and gate level |
+| SLVT share | 28% of cells | 1.84% slice, 6.22% top, 2.37% overall | r09 | met |
+| Slice utilization | 52 to 54% | 53.18% routed | r08 | met |
+| Channels between slices | 12 um | 6.372 um | r09 | met |
+| Static IR drop | 2.2% top, 0.8% slice | slice 0.45%; top 4.37% VDD, 8.40% VSS | r08, r10 | open at the top |
+| DRC and LVS | no marker beyond a stock block's | slice clean; top LVS clean, DRC 84,745 V6 and 397 M7/M9 markers | r08, r10 | open at the top |
+| Cells | 26,000 a slice, 16,000 top, about 224,000 | 26,129 a slice, 29,101 top, 238,133 in all | r08, r10 | placed and routed |
+| Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | trial synthesis +11% slice cells, trial placement -23 ps | r06 | not started |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface note, integration notes and design review
-  table (doc/).
-- RTL of both levels, the reference model and both testbenches. All top
-  and slice bench runs pass, and sign-off's lock, design and bench checks
+- Specification, interface note, integration notes, constraints note,
+  model-checking note and design review table (doc/).
+- RTL of both levels, the reference model, both testbenches and the two
+  Murphi models. Every bench run passes; the mutant and coverage checks
   pass at both levels.
-- Synthesis of both levels at full size, and placement of both levels on
-  their designed floorplans, with scan chains stitched.
-- Equivalence of the placed slice netlist with its RTL.
+- Both levels synthesized at full size, placed on their designed
+  floorplans, scan-stitched, clock-tree built and routed to GDS, with
+  flat timing, clock insertion and skew, latency, scan shift, SLVT share
+  and floorplan checks of the project's own.
+- The slice is signed off by its own level's run: SIGNOFF PASS in the
+  recorded whole run r11 (report excerpt in signoff/reports/).
 
-Open:
+Open (each stands in signoff/pending with its figure):
 
-- Mutants: the slice bench misses more mutants than the bars allow
-  (8 of 30 and 11 of 20 survived on the first draw).
-- Clock trees, routing, parasitics, and every sign-off check that needs
-  them; flat timing, insertion and skew, IR drop, DRC and LVS.
-- Scan shift simulation through every chain, and the latency measurement.
-- The kit update ECO and the hand-off views.
+- Top: IR drop (the M8 mesh covers only the input column and spine, and
+  no VSS bump stands over the input column), DRC in the grid's via
+  stacks and M7 joins, buffers at the 2,608 L2 ports, the clock pin at
+  the south end of the west edge, and a whole run with `--record`.
+- The scan shift simulation of the top's own chains.
+- The kit update ECO, its sign-off configuration, and the hand-off views
+  before and after it.
 
-The open items of the sign-off command stand in signoff/pending.
+Weaknesses seen and not yet acted on: during scan shift the staging
+macros' clock gates are open and their enables follow the shifting data,
+which costs shift power; the layout run takes the setup checks off the
+scan ports, so the top's scan nets needed repeaters placed by the flow.
+
+The locked planned sizes in signoff/ (52,000 cells a slice, 32,000 at the
+top) are twice the requirements' estimates; the project counts against
+the requirements' 26,000 and 16,000.
+
+## RTL freeze
+
+The RTL is frozen at commit 44daf7a, the last commit that changed rtl/.
+The runs of r08 to r10 call for layout changes only. From here an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. The frozen outline is the slice's 120.204 x 103.14 um die at
+53.18% utilization and the top's 527.148 x 260.820 um die (Specification,
+Floorplan).
 
 ## Use
 
     make help          # targets
     make ci            # the landing checks (also run by .ci/run)
-    make layout-slice  # the slice from RTL to detailed placement
-    make layout-top    # the top on the placed slice's views
+    make final-slice   # the slice from RTL to GDS
+    make final-top     # the top on the routed slice's views, to GDS
     make model         # the ordering models (needs the rumur package)
 
-The test command is `make ci`. It runs sign-off's lock, design, bench and
-mutant checks, the slice's flow through detailed placement with its
-constraint, equivalence and floorplan checks, and the early sign-off run of
-both levels.
+The test command is `make ci`. It runs sign-off's lock, design, bench,
+mutant and coverage checks of both levels, the slice's flow through detailed placement
+with its constraint, equivalence and floorplan checks, and the early
+sign-off run of both levels. It takes about 25 minutes on 15 cores, over
+the 20 minutes aimed at, because the top's mutants take 18 of them.
 
-The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD for the layout pictures, Verilator, and the tools listed in
-[tools/README.rst](tools/README.rst), which also says which tool runs each
-step. `build/` may be a link to a folder elsewhere.
+The project needs the installed `signoff` command (the project's
+sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
+Verilator, and the tools listed in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step. `build/` may be a link to a
+folder elsewhere.
 
 ## Layout
 
@@ -93,6 +116,7 @@ step. `build/` may be a link to a folder elsewhere.
   models; `model/` the reference model and the ordering models.
 - `constraints/` the SDC of each level; `flow/` the layout scripts and
   settings; `tools/` the tool layer.
-- `signoff/` the sign-off configurations and limits; `designs/` the design
-  descriptions; `tests/` the project's own checks and case lists.
+- `signoff/` the sign-off configurations, limits, pending list and report
+  excerpts; `designs/` the design descriptions; `tests/` the project's
+  own checks and case lists.
 - `doc/` the specification and notes; `runs/` the run table and records.
