@@ -68,6 +68,7 @@
       "+test=flush",
       "+test=network",
       "+test=lines",
+      "+test=every_line",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",

@@ -1184,6 +1184,31 @@ module ssc_top_tb;
       wait_beats_taken();
       run_flush();
     end
+
+    // Flush taken with the last beats, whose channels need two to eight waves
+    // each, so the marker is raised while those waves are still launching
+    for (int round = 0; round < 14; round++) begin
+      int unsigned per_channel = 2 + round % 7;
+      int unsigned beats = 1 + random.below(3);
+      int unsigned base;
+      for (int c = 0; c < 8; c++)
+        l2_ready_percent[c] = round < 7 ? 100 : random.range(30, 90);
+      for (int i = 0; i < beats; i++) begin
+        beat = empty_beat();
+        tag = fresh_tag();
+        base = random.below(8);
+        for (int lane = 0; lane < 8; lane++)
+          set_lane(beat, lane, element_address(tag, (lane / per_channel + base) % 8, lane), random.next(),
+                   8'(random.next()));
+        number_lanes(beat);
+        beat.gap = random.below(2);
+        beat_queue.push_back(beat);
+      end
+      beat_queue[beat_queue.size() - 1].with_flush = 1'b1;
+      wait_beats_taken();
+      run_flush();
+    end
+    all_ready();
     finish_traffic();
   endtask
 
@@ -1398,6 +1423,24 @@ module ssc_top_tb;
       if (!line_drain_cycle.exists({tag[c], 3'(c)}))
         fail($sformatf("channel %0d staged line not drained %0d cycles after DRAIN_TIMEOUT became 20", c, cycle - delay));
 
+    // Two values in turn, each measured. Their drain windows do not overlap,
+    // so a core copy that kept the older value fails.
+    for (int i = 0; i < 6; i++) begin
+      delay = i % 2 == 0 ? 12 : 70;
+      set_timeout(16'(delay));
+      check_drain_time(8'hFF, drain_low(delay), drain_high(delay), $sformatf("DRAIN_TIMEOUT %0d in turn", delay));
+    end
+
+    // Writes in a row, of which only the last must stand
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 12; i++)
+        apb_write(REG_TIMEOUT, i % 2 == round ? 32'd90 : 32'd6);
+      apb_check(REG_TIMEOUT);
+      wait_transfer();
+      delay = round == 0 ? 6 : 90;
+      check_drain_time(8'hFF, drain_low(delay), drain_high(delay), $sformatf("DRAIN_TIMEOUT %0d after twelve writes", delay));
+    end
+
     // Lines of one element on one channel: the oldest leaves first when few are free.
     set_timeout(16'hFFFF);
     line_order[2].delete();
@@ -1419,6 +1462,322 @@ module ssc_top_tb;
         fail($sformatf("line %0d to leave channel 2 is not the oldest open line", i));
         break;
       end
+    finish_traffic();
+  endtask
+
+  // Every line of every slice
+  localparam int unsigned HELD_TAGS = 67;        // one more than 64 lines and the two that the drain frees
+  localparam int unsigned RECHECK_FILLERS = 3;   // puts the ninth write on the drain's read
+  localparam int unsigned RECHECK_LAST_LINE = 46;  // stays under the 49 lines that start pressure eviction
+  localparam int unsigned HIGH_FILLERS = 2;      // puts the ninth write on a read after the release
+  localparam int unsigned HIGH_ALLOCATIONS = 57; // the drain has freed lines 0 and 1 and holds three more
+  localparam int unsigned AGED_LINES = 80;
+
+  bit [30:0] held_tag [8][HELD_TAGS];
+  bit [7:0]  held_be [8][HELD_TAGS];
+
+  // Waits until every queued beat is taken or none has been taken for limit cycles.
+  task automatic wait_taken_or_stalled(int unsigned limit);
+    int unsigned idle = 0;
+    int unsigned taken = beats_accepted;
+    while (beat_queue.size() != 0 && idle < limit) begin
+      @(tick);
+      if (beats_accepted != taken) begin
+        taken = beats_accepted;
+        idle = 0;
+      end
+      else
+        idle++;
+    end
+  endtask
+
+  task automatic test_every_line();
+    beat_t       beat;
+    bit [30:0]   target [8];
+    bit [30:0]   full_tag [8];
+    bit [30:0]   holder [8][$];
+    bit [30:0]   aged [8][$];
+    bit [33:0]   key;
+    int unsigned waited;
+    int unsigned missing;
+    int unsigned timeout_value;
+    int          latency;
+    int          expected;
+    int          t;
+    int          w;
+    reset_all();
+    set_timeout(16'hFFFF);
+    all_ready();
+    record_lines = 1'b1;
+
+    // ALL LINES HELD
+    // With every bank port held, the drain stops after the three oldest
+    // lines and frees two of them, so 65 lines leave one line free and every
+    // line of every slice is allocated. Each is then written to full and
+    // must drain, full lines first, once the ports are released.
+    for (int pass = 0; pass < 2; pass++) begin
+      l2_hold = 8'hFF;
+      for (int c = 0; c < 8; c++)
+        for (int i = 0; i < HELD_TAGS; i++) begin
+          held_tag[c][i] = fresh_tag();
+          held_be[c][i] = 8'(random.range(1, 254));
+        end
+      for (int i = 0; i < HELD_TAGS - 2; i++) begin
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++)
+          set_lane(beat, (c + i) % 8, element_address(held_tag[c][i], c, 0), random.next(), held_be[c][i]);
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+
+      // The rest of every open line: word by word across the lines in the
+      // first pass, line by line in the second
+      for (int i = 0; i < 8 * (HELD_TAGS - 5); i++) begin
+        t = pass == 0 ? HELD_TAGS - 3 - i % (HELD_TAGS - 5) : HELD_TAGS - 3 - i / 8;
+        w = pass == 0 ? i / (HELD_TAGS - 5) : i % 8;
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++)
+          set_lane(beat, (c + t + w) % 8, element_address(held_tag[c][t], c, w), random.next(),
+                   w == 0 ? ~held_be[c][t] : 8'hFF);
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+      wait_taken_or_stalled(200);
+      if (beat_queue.size() != 0)
+        fail($sformatf("pass %0d: %0d beats not taken with every bank port held", pass, beat_queue.size()));
+
+      // Two misses in a row with one line free. The second must wait for the
+      // drain, so the elements behind it fill every ingress queue and the
+      // bus stops.
+      for (int i = 0; i < 18; i++) begin
+        t = HELD_TAGS - 2 + i % 2;
+        w = i / 2 == 0 ? 0 : i / 2 - 1;
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++)
+          set_lane(beat, (c + i) % 8, element_address(held_tag[c][t], c, w), random.next(),
+                   i < 2 ? held_be[c][t] : w == 0 ? ~held_be[c][t] : 8'hFF);
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+      wait_cycles(100);
+      if (beat_queue.size() == 0)
+        fail($sformatf("pass %0d: a miss was taken with no line free", pass));
+      l2_hold = 8'h00;
+      wait_beats_taken();
+
+      waited = 0;
+      do begin
+        @(tick);
+        waited++;
+        missing = 0;
+        for (int c = 0; c < 8; c++)
+          for (int i = 3; i < HELD_TAGS; i++)
+            if (!line_drain_cycle.exists({held_tag[c][i], 3'(c)}))
+              missing++;
+      end while (missing != 0 && waited < 600);
+      if (missing != 0)
+        fail($sformatf("pass %0d: %0d full lines not at L2 600 cycles after the bank ports were released", pass, missing));
+      run_flush();
+    end
+
+    // The same with lines of one element, which leave by pressure and by
+    // the flush, oldest first through every slot of the allocation order
+    l2_hold = 8'hFF;
+    for (int c = 0; c < 8; c++) begin
+      holder[c].delete();
+      line_order[c].delete();
+    end
+    for (int i = 0; i < HELD_TAGS - 1; i++) begin
+      beat = empty_beat();
+      for (int c = 0; c < 8; c++) begin
+        holder[c].push_back(fresh_tag());
+        set_lane(beat, (c + 3 * i) % 8, element_address(holder[c][$], c, random.below(8)), random.next(),
+                 8'(random.range(1, 254)));
+      end
+      number_lanes(beat);
+      beat_queue.push_back(beat);
+    end
+    wait_taken_or_stalled(200);
+    if (beat_queue.size() != 0)
+      fail($sformatf("%0d beats of one-element lines not taken with every bank port held", beat_queue.size()));
+    wait_cycles(20);
+    l2_hold = 8'h00;
+    run_flush();
+    for (int c = 0; c < 8; c++)
+      if (line_order[c] != holder[c])
+        fail($sformatf("channel %0d: one-element lines did not leave oldest first", c));
+
+    // SEVEN AND EIGHT WRITES
+    // Holders keep lines 0 to L-1 open, so the target line is line L. Its
+    // eight writes leave it one word short. The ninth meets the drain's read
+    // of a full line, so its mask is not known and only the recheck can find
+    // the line full.
+    for (int c = 0; c < 8; c++)
+      holder[c].delete();
+    for (int line = 0; line <= RECHECK_LAST_LINE; line++) begin
+      if (line != 0) begin
+        for (int c = 0; c < 8; c++)
+          target[c] = fresh_tag();
+        for (int c = 0; c < 8; c++)
+          full_tag[c] = fresh_tag();
+        for (int k = 0; k < 8; k++) begin
+          beat = empty_beat();
+          for (int c = 0; c < 8; c++)
+            set_lane(beat, (c + k + line) % 8, element_address(target[c], c, k < 2 ? 0 : k - 1), random.next(),
+                     k == 0 ? 8'h0F : k == 1 ? 8'hF0 : 8'hFF);
+          number_lanes(beat);
+          beat_queue.push_back(beat);
+        end
+        for (int k = 0; k < 8; k++) begin
+          beat = empty_beat();
+          for (int c = 0; c < 8; c++)
+            set_lane(beat, (c + k) % 8, element_address(full_tag[c], c, k), random.next(), 8'hFF);
+          number_lanes(beat);
+          beat_queue.push_back(beat);
+        end
+        for (int k = 0; k < RECHECK_FILLERS; k++) begin
+          beat = empty_beat();
+          for (int c = 0; c < 8; c++)
+            set_lane(beat, (c + k + 3) % 8, element_address(holder[c][random.below(holder[c].size())], c, 0),
+                     random.next(), 8'h01);
+          number_lanes(beat);
+          beat_queue.push_back(beat);
+        end
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++)
+          set_lane(beat, (c + line) % 8, element_address(target[c], c, 7), random.next(), 8'hFF);
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+        wait_beats_taken();
+        check_full_drained(target, 8'hFF, $sformatf("line %0d filled by its ninth write", line));
+      end
+
+      // Holder for the next target's line
+      beat = empty_beat();
+      for (int c = 0; c < 8; c++) begin
+        holder[c].push_back(fresh_tag());
+        set_lane(beat, (c + line) % 8, element_address(holder[c][$], c, 0), random.next(), 8'h01);
+      end
+      number_lanes(beat);
+      beat_queue.push_back(beat);
+      wait_beats_taken();
+      wait_cycles(4);
+    end
+    for (int c = 0; c < 8; c++)
+      foreach (holder[c][i])
+        if (line_drain_cycle.exists({holder[c][i], 3'(c)}))
+          fail($sformatf("channel %0d: holder line %0d reached L2 before the flush", c, i));
+    run_flush();
+
+    // Lines 47 to 63 need more than 48 lines valid, so their holders are
+    // allocated with every bank port held. The drain frees lines 0 and 1
+    // on the way, which the 54th and 56th allocations take again, so the
+    // 54th reaches line 0. Later holders bring every target to the same
+    // drain state. The ninth write then meets the drain's reads after the
+    // release, and the holders must still leave oldest first.
+    for (int step = RECHECK_LAST_LINE + 1; step <= 64; step++) begin
+      int unsigned line = step % 64;
+      int unsigned holders = line == 0 ? 53 : line <= 52 ? line : line == 53 ? 54 : line + 2;
+      bit [30:0]   seen [$];
+      l2_hold = 8'hFF;
+      for (int c = 0; c < 8; c++) begin
+        holder[c].delete();
+        line_order[c].delete();
+        target[c] = fresh_tag();
+      end
+      for (int i = 0; i < holders; i++) begin
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++) begin
+          holder[c].push_back(fresh_tag());
+          set_lane(beat, (c + i) % 8, element_address(holder[c][$], c, 0), random.next(), 8'h01);
+        end
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+      for (int k = 0; k < 8; k++) begin
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++)
+          set_lane(beat, (c + k + line) % 8, element_address(target[c], c, k < 2 ? 0 : k - 1), random.next(),
+                   k == 0 ? 8'h0F : k == 1 ? 8'hF0 : 8'hFF);
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+      for (int i = holders + 1; i < HIGH_ALLOCATIONS; i++) begin
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++) begin
+          holder[c].push_back(fresh_tag());
+          set_lane(beat, (c + i) % 8, element_address(holder[c][$], c, 0), random.next(), 8'h01);
+        end
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+      wait_beats_taken();
+      wait_cycles(10);
+      l2_hold = 8'h00;
+      for (int k = 0; k < HIGH_FILLERS; k++) begin
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++)
+          set_lane(beat, (c + k + 3) % 8, element_address(holder[c][holder[c].size() - 1 - k], c, 0), random.next(),
+                   8'h01);
+        number_lanes(beat);
+        beat_queue.push_back(beat);
+      end
+      beat = empty_beat();
+      for (int c = 0; c < 8; c++)
+        set_lane(beat, (c + line) % 8, element_address(target[c], c, 7), random.next(), 8'hFF);
+      number_lanes(beat);
+      beat_queue.push_back(beat);
+      wait_beats_taken();
+      check_full_drained(target, 8'hFF, $sformatf("line %0d filled by its ninth write", line));
+      run_flush();
+      for (int c = 0; c < 8; c++) begin
+        seen.delete();
+        foreach (line_order[c][i])
+          if (line_order[c][i] != target[c])
+            seen.push_back(line_order[c][i]);
+        if (seen != holder[c])
+          fail($sformatf("line %0d: channel %0d holders did not leave oldest first", line, c));
+      end
+    end
+
+    // AGED LINES
+    // One line a channel every third to fifth cycle, at two timeouts whose
+    // low bits are complementary. The drain has nothing else to do, so every
+    // line must reach L2 exactly as long after its timeout as the first did.
+    expected = -1;
+    for (int round = 0; round < 2; round++) begin
+      timeout_value = round == 0 ? 165 : 90;
+      set_timeout(16'(timeout_value));
+      for (int c = 0; c < 8; c++)
+        aged[c].delete();
+      for (int i = 0; i < AGED_LINES; i++) begin
+        beat = empty_beat();
+        for (int c = 0; c < 8; c++) begin
+          aged[c].push_back(fresh_tag());
+          set_lane(beat, (c + i) % 8, element_address(aged[c][$], c, random.below(8)), random.next(),
+                   8'(random.range(1, 255)));
+        end
+        number_lanes(beat);
+        beat.gap = 2 + i % 3;
+        beat_queue.push_back(beat);
+      end
+      wait_beats_taken();
+      wait_cycles(timeout_value + 60);
+      for (int c = 0; c < 8; c++)
+        foreach (aged[c][i]) begin
+          key = {aged[c][i], 3'(c)};
+          if (!line_drain_cycle.exists(key) || !line_first_cycle.exists(key)) begin
+            fail($sformatf("DRAIN_TIMEOUT %0d: channel %0d line %0d not at L2", timeout_value, c, i));
+            continue;
+          end
+          latency = int'(line_drain_cycle[key] - line_first_cycle[key]) - int'(timeout_value);
+          if (expected < 0)
+            expected = latency;
+          else if (latency != expected)
+            fail($sformatf("DRAIN_TIMEOUT %0d: channel %0d line %0d reached L2 %0d cycles after its timeout, the first line %0d",
+                           timeout_value, c, i, latency, expected));
+        end
+    end
     finish_traffic();
   endtask
 
@@ -1522,6 +1881,24 @@ module ssc_top_tb;
     wait_transfer();
     apb_check_all();
     apb_write(REG_ERR_STATUS, 32'h3);
+    check_irq();
+
+    // The lowest faulty lane in each position, with clean lanes below it and faults above
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [63:0] index = '0;
+      bit [7:0]  align_lanes = 8'(1 << lane);
+      for (int other = 0; other < 8; other++)
+        index[8*other +: 8] = 8'(10 + 2 * other);
+      if (lane % 2 == 1)
+        index[8*lane +: 8] = index[8*(lane-1) +: 8];
+      for (int other = lane + 1; other < 8; other++)
+        if (random.percent(50))
+          align_lanes[other] = 1'b1;
+      send_error_beat(8'hFF, index, align_lanes, 1'b1);
+      wait_transfer();
+      apb_check_all();
+      apb_write(REG_ERR_STATUS, 32'h3);
+    end
     check_irq();
 
     // An error meeting a clearing write. The write ends about two pclk
@@ -2007,6 +2384,7 @@ module ssc_top_tb;
       "flush":      test_flush();
       "network":    test_network();
       "lines":      test_lines();
+      "every_line": test_every_line();
       "registers":  test_registers();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
