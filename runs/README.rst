@@ -7,32 +7,32 @@ of the constraints, before clock trees and hold repair. Areas are
 standard-cell area without fill or taps. No level has been routed, so
 there is no DRC count yet; overflow is from trial global routes.
 
-=== ============================== ========== ========= ========= ========= ============ ===== ============
-Run Level and change               Stage      WNS (ps)  TNS (ps)  Hold (ps) Overflow     DRC   Cell area
-=== ============================== ========== ========= ========= ========= ============ ===== ============
-r01 slice, first outline           7_dplace   +93.4     0         -8.0      none (trial) --    3,896 um2
-r01 slice, RVT allowed             7_dplace   +91.9     0         --        --           --    --
-r02 slice, first synthesis         1_synth    +6        0         --        --           --    21,455 cells
-r02 top, first synthesis           1_synth    +6        0         --        --           --    15,212 cells
-r03 top, scan share of clk period  7_dplace   -349.2    -1,948.0  -7.0      --           --    --
-r03 top, scan budgets 0            7_dplace   -111.9    -264.4    -6.9      --           --    3,547 um2
-r03 top, scan setup off in layout  7_dplace   +33.3     0         -6.4      18 edges     --    3,626 um2
-r03 slice, same constraints        7_dplace   +88.3     0         -7.9      --           --    3,929 um2
-r06 slice, kit update cell set     7_dplace   +64.9     0         -4.4      --           --    3,964 um2
-r07 top, network without regions   7_dplace   +56.5     --        --        --           --    --
-r07 top, network in spine strips   7_dplace   +75.2     --        --        --           --    --
-r07 top, network in spine halves   5_gplace   -2,140    --        --        --           --    --
-r08 slice, tree and hold repair    8_cts      +109.4    0         +19.9     --           --    25,197 cells
-r08 slice, global route            9_groute   +91.0     0         +27.0     none         --    26,129 cells
-r08 slice, detailed route          11_final   +122.7    0         +23.7     none         0     26,129 cells
-r08 slice, sign-off                final      +134.8    0         +7.8 (FF) --           0     4,232 um2
-r10 top, tree and hold repair      8_cts      +49.6     0         +8.2 (FF) --           --    23,842 cells
-r10 top, global route              9_groute   +46.2     0         +1.7 (FF) none         --    29,101 cells
-r10 top, detailed route            11_final   +56.9     0         +8.9 (FF) none         0     29,101 cells
+=== ============================== ========== ========= ========= ========= ============ ====== ============
+Run Level and change               Stage      WNS (ps)  TNS (ps)  Hold (ps) Overflow     DRC    Cell area
+=== ============================== ========== ========= ========= ========= ============ ====== ============
+r01 slice, first outline           7_dplace   +93.4     0         -8.0      none (trial) --     3,896 um2
+r01 slice, RVT allowed             7_dplace   +91.9     0         --        --           --     --
+r02 slice, first synthesis         1_synth    +6        0         --        --           --     21,455 cells
+r02 top, first synthesis           1_synth    +6        0         --        --           --     15,212 cells
+r03 top, scan share of clk period  7_dplace   -349.2    -1,948.0  -7.0      --           --     --
+r03 top, scan budgets 0            7_dplace   -111.9    -264.4    -6.9      --           --     3,547 um2
+r03 top, scan setup off in layout  7_dplace   +33.3     0         -6.4      18 edges     --     3,626 um2
+r03 slice, same constraints        7_dplace   +88.3     0         -7.9      --           --     3,929 um2
+r06 slice, kit update cell set     7_dplace   +64.9     0         -4.4      --           --     3,964 um2
+r07 top, network without regions   7_dplace   +56.5     --        --        --           --     --
+r07 top, network in spine strips   7_dplace   +75.2     --        --        --           --     --
+r07 top, network in spine halves   5_gplace   -2,140    --        --        --           --     --
+r08 slice, tree and hold repair    8_cts      +109.4    0         +19.9     --           --     25,197 cells
+r08 slice, global route            9_groute   +91.0     0         +27.0     none         --     26,129 cells
+r08 slice, detailed route          11_final   +122.7    0         +23.7     none         0      26,129 cells
+r08 slice, sign-off                final      +134.8    0         +7.8 (FF) --           0      4,232 um2
+r10 top, tree and hold repair      8_cts      +49.6     0         +8.2 (FF) --           --     23,842 cells
+r10 top, global route              9_groute   +46.2     0         +1.7 (FF) none         --     29,101 cells
+r10 top, detailed route            11_final   +56.9     0         +8.9 (FF) none         0      29,101 cells
 r10 top, sign-off                  final      +65.5     0         +8.5      --           85,142 4,178 um2
-r09 whole design, flat (func SS)   final      +53.1     0         +8.2 (FF) --           --    238,133 cells
-r11 slice, recorded sign-off       final      +134.8    0         +7.8 (FF) --           0     4,232 um2
-=== ============================== ========== ========= ========= ========= ============ ===== ============
+r09 whole design, flat (func SS)   final      +53.1     0         +8.2 (FF) --           --     238,133 cells
+r11 slice, recorded sign-off       final      +134.8    0         +7.8 (FF) --           0      4,232 um2
+=== ============================== ========== ========= ========= ========= ============ ====== ============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
 worst corner (FF). Runs r01, r02 and r07 were made on the RTL of commit 44daf7a with the flow
