@@ -23,7 +23,7 @@ First review
             the read is X.
 3  high     Two elements a line at one a cycle with a     The oldest open line is also aged while fewer Top bench ``workload`` at the largest
             large timeout: every line is live before any  than four lines are free (sixteen since the   timeout; the same workload at LINES
-            ages and each miss waits for a free line.     finding in verification below).               48 (own run, not yet built)
+            ages and each miss waits for a free line.     finding in verification below).               48 (``check-lines48``)
 4  high     Two misses in consecutive cycles took one     The two lowest free lines are registered. See Slice bench ``misses``; pipeline
             line and the first store was lost.            also case 1 of the second review.             model
 5  high     Gated line state whose gate is closed in      Every clock gate is forced open while its     Top bench ``reset_core``; reset runs
@@ -34,7 +34,7 @@ First review
                                                                                                         integration notes
 7  medium   A flush raised with a valid beat let a slice  The beat belongs to the flush; the marker     Top bench ``flush``
             report done before that beat arrived.         follows it down every channel.
-8  medium   A second dispatch wave lands at edge 8, so a  No spine stage; edge 8 is kept for the second Latency measurement (own script)
+8  medium   A second dispatch wave lands at edge 8, so a  No spine stage; edge 8 is kept for the second ``check-latency`` (7 and 8 edges)
             spine stage would break the bound.            wave.
 9  high     Free-running macro clocks cost 5.7 mW each    Each macro clock pin is gated by its port's   Sign-off power and IR at both levels
             and broke the first IR split.                 enable; the split is 2.2% top, 0.8% slice.    (not yet run)

@@ -280,3 +280,18 @@ of 20 caught on the first draw, 30 and 20 on the second), the whole run
 of the slice on its current GDS ended SIGNOFF PASS, 27 checks passed and
 the rest not applicable, and wrote its figures to runs/signoff.csv. The
 figures are those of r08. The excerpt is signoff/reports/ssc_slice_r11.txt.
+
+r12: the top bench against its mutants
+--------------------------------------
+
+The top's first mutant run caught 25 of 30 mutants over all modules and
+14 of 20 in control logic. The survivors sat in lines of single slices
+that the traffic never reached, in the error lane's upper bits, in the
+configuration receiver and in the flush marker's wait for waves in
+flight. A new run fills every line of every slice behind stopped banks,
+errors are swept over every lane, DRAIN_TIMEOUT values are changed in
+quick succession and each measured, and flushes are raised while
+multi-element beats still launch. On commit c4236af the mutant check
+passes with 27 of 30 and 19 of 20 caught (coverage and every bench run
+pass too). The three survivors left are a node of slice 2's free-pair
+tree, the receiver's acknowledge term and the flush's wave wait.

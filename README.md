@@ -101,8 +101,9 @@ Floorplan).
 The test command is `make ci`. It runs sign-off's lock, design, bench,
 mutant and coverage checks of both levels, the slice's flow through detailed placement
 with its constraint, equivalence and floorplan checks, and the early
-sign-off run of both levels. It takes about 25 minutes on 15 cores, over
-the 20 minutes aimed at, because the top's mutants take 18 of them.
+sign-off run of both levels. It takes about 19 minutes on 15 cores; the
+top's mutants are the longest step (18 minutes) and the other groups run
+beside them.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
