@@ -140,3 +140,19 @@ help::
 .PHONY: ci
 ci:
 	@bash tests/ci.sh
+
+# SIGN-OFF
+# Every level from RTL to GDS, each level's whole sign-off run (the slice
+# first, since the top's needs it), then the project's own checks of the
+# routed design. The kit update ECO is not part of it yet.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff:
+	$(MAKE) final-slice
+	signoff run signoff/ssc_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) final-top
+	signoff run signoff/ssc_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
+	$(MAKE) check-latency check-lines48 check-scan-slice
+	bash tests/xcheck/run.sh
+	bash tests/reset/run.sh

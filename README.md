@@ -97,6 +97,7 @@ Floorplan).
     make final-slice   # the slice from RTL to GDS
     make final-top     # the top on the routed slice's views, to GDS
     make model         # the ordering models (needs the rumur package)
+    make signoff       # every level to GDS, both whole sign-off runs, the own checks
 
 The test command is `make ci`. It runs sign-off's lock, design, bench,
 mutant and coverage checks of both levels, the slice's flow through detailed placement
@@ -104,6 +105,9 @@ with its constraint, equivalence and floorplan checks, and the early
 sign-off run of both levels. It takes about 19 minutes on 15 cores; the
 top's mutants are the longest step (18 minutes) and the other groups run
 beside them.
+
+`make signoff` has not been run as one command yet; its steps were run
+one by one for runs r08 to r12, and the kit update ECO is not part of it.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
