@@ -294,4 +294,11 @@ quick succession and each measured, and flushes are raised while
 multi-element beats still launch. On commit c4236af the mutant check
 passes with 27 of 30 and 19 of 20 caught (coverage and every bench run
 pass too). The three survivors left are a node of slice 2's free-pair
-tree, the receiver's acknowledge term and the flush's wave wait.
+tree, the receiver's acknowledge term and the flush's wave wait. A
+second draw (``--seed 2``), which caught 23 of 30 with the first bench,
+catches 29 of 30 and 19 of 20 with this one. The survivors of both draws
+change no output that the ports show: a wrong free-line index still
+gives a free line, the configuration receiver takes the same held value
+again, the flush marker already waits for the head beat to retire, and
+an early write count only asks for a recheck that finds the line not
+full.
