@@ -86,3 +86,20 @@ reviews' findings.
             the next 16 misses found about 12 lines (0.77
             elements a cycle).
 == ======== ============================================= ============================================= =====================================
+
+Found in sign-off
+-----------------
+
+This finding changed the plan's power grid at the top, so it is kept here
+too.
+
+== ======== ============================================= ============================================= =====================================
+#  Severity Failing case                                  Fix                                           Covered by
+== ======== ============================================= ============================================= =====================================
+1  high     Stacked vias from 1.6 um M9 straps to the     M7 straps of 0.544 um under each M9 strap     Top sign-off ``ir`` and ``drc``
+            slices' M6 pins leave M7 landings 1.6 um wide meet the M6 pins as real crossings, M8 runs
+            (M7 limit 0.64 um) and bar cuts 34 nm apart   over the whole die, M9 and M7 every 8 um a
+            (V6, 45 nm). With M8 only over the input      rail, and the channels between slices carry
+            column and spine, the input column's VSS      no straps below M7.
+            reached a bump 250 um away: 8.4% drop.
+== ======== ============================================= ============================================= =====================================

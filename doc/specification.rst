@@ -224,11 +224,12 @@ ingress edge faces the spine and every write port its outer edge.
 ===================================== ====================
 Item                                  Size
 ===================================== ====================
-die                                   527.148 x 260.820 um
+die                                   527.148 x 267.300 um
 input column (west edge)              24.19 um wide
 spine between the rows                48.06 um high
 channels between neighbouring slices  6.372 um
-margins north and south, east         3.24 um, 3.02 um
+margins north and south, east         6.48 um, 3.02 um
+port bands north and south            eight rows, 2.16 um
 ===================================== ====================
 
 The input column holds the lane registers, the skid, the dispatch, the
@@ -237,11 +238,29 @@ spread over the west edge with ``clk`` at its south end. Each network
 stage's registers sit in strips of the spine in front of the slices that
 they serve (each slice, then each column pair, then each row), so no wire
 runs back west. Each row's L2 pins leave by its outer edge opposite their
-slice's pins. The top routes on M2 to M7. M8 and M9 carry a power mesh
-over the whole die that reaches the slices' M6 pins by stacked vias, with
-the top's own M5 and M6 straps in the spine and input column. The supply
-is fed at 48 bump sites on M9 over the two macro rows, each rail's bumps
-50 um apart and the two rails alternating.
+slice's pins, and each L2 port has a buffer in the port band between its
+pin and the slice, in eight rows along the north and south edges behind
+the slices' 3 um halo. The top routes on M2 to M7.
+
+The top's power grid has M1 and M2 rails with M5 and M6 straps over its
+own rows (the input column, the spine and the port bands), and a mesh of
+M7, M8 and M9 over the whole die:
+
+- M9 straps of 1.92 um, one per rail every 8 um, are the supply pins.
+- M7 straps of 0.544 um lie under each M9 strap and meet the slices' M6
+  pins and the top's own M6 straps wherever they cross them.
+- M8 straps of 1.92 um, one per rail every 10.8 um, join the M9 straps
+  across the die.
+
+The M7 width is the largest odd multiple of the 32 nm minimum width that
+the deck's limit of 0.64 um allows through, and M8 and M9 stay under the
+2 um limit. Vias between M6 and M7 stand at a 0.34 um pitch across the
+0.288 um bar cuts and 0.08 um along them, V7 at 0.08 um and V8 at
+0.114 um, so that no two cuts come closer than the deck's 45 nm (57 nm
+for V8). The channels between slices have no rows and no straps below
+M7. The supply is fed at 44 bump sites on M9 over the two macro rows:
+along each row a VDD bump sits on every sixth VDD strap (48 um apart)
+and a VSS bump three straps further on, so the two rails alternate.
 
 Static IR drop is shared out as 2.2% for the top (bump to slice pin) and
 0.8% inside a slice, counting each staging macro's Liberty power plus the

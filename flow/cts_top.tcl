@@ -21,18 +21,6 @@ if {[file exists $hook]} {
   source $hook
 }
 
-# PORT BUFFERS
-# The L2 ports join the slices' pins directly, and each slice drives and
-# samples them through port buffers of its own. A buffer or hold cell on
-# these nets would find no row nearer than the spine, 100 um from both ends,
-# so they are kept out of every repair; the mark stays in the database.
-foreach name [ports_matching $l2_ports] {
-  set net [[$block findBTerm $name] getNet]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
-  }
-}
-
 # SCAN PORT NETS
 # The scan chains of the slices, and the top's own, end up to 470 um from
 # their ports on the west edge. Placement left strings of small buffers on

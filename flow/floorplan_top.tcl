@@ -26,10 +26,11 @@ set column_x [list [snap $input_column $slice_grid_x up]]
 for {set column 1} {$column < 4} {incr column} {
   lappend column_x [snap [expr {[lindex $column_x end] + $slice_width + $slice_channel}] $slice_grid_x up]
 }
-set south_y [snap $edge_margin $slice_grid_y up]
+set outer_margin [expr {$core_margin + $port_band + $slice_halo}]
+set south_y [snap $outer_margin $slice_grid_y up]
 set north_y [snap [expr {$south_y + $slice_height + $spine_height}] $slice_grid_y up]
 set die_width [snap [expr {[lindex $column_x end] + $slice_width + $edge_margin}] 0.108 up]
-set die_height [snap [expr {$north_y + $slice_height + $edge_margin}] 0.54 up]
+set die_height [snap [expr {$north_y + $slice_height + $outer_margin}] 0.54 up]
 puts [format "die %.3f x %.3f um, slice %.3f x %.3f um, spine %.3f um, channels %.3f um" $die_width $die_height \
   $slice_width $slice_height [expr {$north_y - $south_y - $slice_height}] \
   [expr {[lindex $column_x 1] - [lindex $column_x 0] - $slice_width}]]
@@ -52,10 +53,35 @@ foreach inst $slices {
 }
 
 # ROWS AND TAPS
-# Rows remain in the input column and the spine; the channels between
-# slices and the edge margins are for routing alone.
+# Rows remain in the input column, the spine and the port bands along the
+# north and south edges; the channels between slices are for routing alone.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# The halos leave a strip of rows 0.3 um wide in each channel, which holds
+# nothing but its end caps. Those rows and caps are taken out, so that no
+# supply strap follows them into the channel.
+set strips {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < [dbu [expr {2 * $slice_halo}]]} {
+    dict lappend strips [$box yMin] [list [$box xMin] [$box xMax]]
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  set cell [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || ![dict exists $strips [$cell yMin]]} {
+    continue
+  }
+  foreach span [dict get $strips [$cell yMin]] {
+    if {[$cell xMin] >= [lindex $span 0] && [$cell xMax] <= [lindex $span 1]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "channel rows removed: [llength [concat {*}[dict values $strips]]]"
 
 # SPINE REGIONS
 # The network is laid out as a tree. A register whose outputs reach the
@@ -243,13 +269,100 @@ foreach name [ports_matching $l2_ports] {
 }
 puts "L2 pins placed opposite their slice pins: $placed"
 
+# L2 PORT BUFFERS
+# Each L2 port gets a buffer in the port band between its pin and the slice
+# pin. The buffers fill the band's rows in turn in the order of their pins,
+# each as near its pin as the row allows, and stay where they are put.
+# Repair keeps off the buffers and both of their nets, since the band has
+# room for these buffers alone.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [dbu [expr {$south_y - $slice_halo}]] || [$box yMin] >= [dbu [expr {$north_y + $slice_height + $slice_halo}]]} {
+    lappend band_rows $row
+  }
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc free_x {row x width} {
+  global occupied
+  set y [[$row getBBox] yMin]
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + int(ceil(double($x - $origin) / $site)) * $site}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+      lassign $span left right
+      if {$x < $right && $x + $width > $left} {
+        set x [expr {$origin + int(ceil(double($right - $origin) / $site)) * $site}]
+        set moved 1
+      }
+    }
+  }
+  return [expr {$x + $width <= [[$row getBBox] xMax] ? $x : -1}]
+}
+set ports {}
+foreach name [ports_matching $l2_ports] {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  lappend ports [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] > [dbu [expr {$die_height / 2}]]}]]
+}
+set buffers 0
+foreach side {0 1} {
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [lmap row $band_rows {expr {([[$row getBBox] yMin] > [dbu [expr {$die_height / 2}]]) == $side ? $row : [continue]}}]]
+  if {$side} {
+    set rows [lreverse $rows]
+  }
+  set turn 0
+  foreach port [lsort -integer -index 1 [lmap port $ports {expr {[lindex $port 2] == $side ? $port : [continue]}}]] {
+    lassign $port name x
+    set width [$port_master getWidth]
+    set placed_x -1
+    for {set try 0} {$try < [llength $rows] && $placed_x < 0} {incr try} {
+      set row [lindex $rows [expr {($turn + $try) % [llength $rows]}]]
+      set placed_x [free_x $row [expr {$x - $width / 2}] $width]
+    }
+    if {$placed_x < 0} {
+      fail "no room in the port band for the buffer of $name"
+    }
+    set turn [expr {($turn + $try) % [llength $rows]}]
+    set net [[$block findBTerm $name] getNet]
+    set buffer_name l2_buffer_$buffers
+    set inst [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net]
+    set inst [$block findInst [get_full_name $inst]]
+    set y [[$row getBBox] yMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $placed_x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    dict lappend occupied $y [list $placed_x [expr {$placed_x + $width}]]
+    incr buffers
+  }
+}
+puts "L2 port buffers: $buffers in [llength $band_rows] rows of the port bands"
+
 # WEST EDGE
-# The clock enters at the southwest corner. The other west ports keep a
-# spacing at which they fill most of the edge, so that the element bus
-# spreads over the whole input column.
+# The clock enters at the southwest corner, below every other west port.
+# Those keep a spacing at which they fill most of the edge, so that the
+# element bus spreads over the whole input column.
 place_pin -pin_name $clock_port -layer [lindex $west_layers 0] -location [list 0 $clock_pin_y] -force_to_die_boundary
 set west [lsearch -all -inline -not -exact [ports_matching $west_ports] $clock_port]
-set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $west -region left:[expr {$clock_pin_y + 2 * $west_pin_spacing}]-[expr {$die_height - 2}]
 place_pins -hor_layers $west_layers -ver_layers $edge_layer -corner_avoidance 2 -min_distance $west_pin_spacing
 
 save_stage 2_floorplan

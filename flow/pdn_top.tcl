@@ -10,33 +10,35 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M5 and M6 serve the top's own rows in the input column and the spine. M8
-# lies over M6 at the same pitch and offset and is joined to it along the
-# whole overlap. The M9 straps are the supply pins and carry the bumps.
-set m6_offset 1.504
+# M5 and M6 serve the top's own rows. M7 lies under each M9 strap, so the
+# mesh meets every M6 strap and slice pin that it crosses, and M8 joins the
+# M9 straps across the die. The M9 straps are the supply pins and carry
+# the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $m6_strap_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
-  -pitch $m6_strap_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
-  -pitch $m9_strap_pitch -offset 2.0 -starts_with POWER
+  -pitch $m6_strap_pitch -offset 1.504
+foreach layer {M7 M9} width [list $m7_strap_width $m9_strap_width] {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$mesh_pitch / 2 - $width}] \
+    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+}
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+  -pitch $m8_strap_pitch -offset $m8_strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_m6_m8
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m9
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SLICE GRID
-# The M9 straps reach each slice's M6 supply pins by stacked vias. Where an
-# M8 strap of the other net lies in the way the stack is left out, and the
-# next crossing serves.
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $cut_pitch_m9
+# The M7 straps reach each slice's M6 supply pins where they cross.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -grid_over_boundary \
+  -halo $slice_grid_halo
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 check_power_grid -net VDD
@@ -44,8 +46,9 @@ check_power_grid -net VSS
 
 # BUMPS
 # Bumps stand over the macro rows, where the macros draw most current. Each
-# rail has one every bump pitch along a row, and the two rails alternate on
-# their own M9 straps. The list gives the drop analysis its sources.
+# rail has one on every step-th M9 strap of its net along a row, and the
+# other rail's bumps lie half a step along, so the two alternate. The list
+# gives the drop analysis its sources.
 set bump_rows {}
 foreach inst [macros_of $slice_master] {
   set box [$inst getBBox]
@@ -54,7 +57,8 @@ foreach inst [macros_of $slice_master] {
 set bump_rows [lsort -integer -unique $bump_rows]
 set bump_file [open [stage_path 3_pdn.bumps] w]
 set bumps 0
-foreach net_name {VDD VSS} phase {0 1} {
+set step [expr {round($bump_pitch / $mesh_pitch)}]
+foreach net_name {VDD VSS} phase [list 0 [expr {$step / 2}]] {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -64,7 +68,6 @@ foreach net_name {VDD VSS} phase {0 1} {
     }
   }
   set straps [lsort -integer -unique $straps]
-  set step [expr {round($bump_pitch / $m9_strap_pitch)}]
   for {set i $phase} {$i < [llength $straps]} {incr i $step} {
     foreach y $bump_rows {
       puts $bump_file [format "%s M9 %.3f %.3f" $net_name [um [lindex $straps $i]] [um $y]]

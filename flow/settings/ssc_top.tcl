@@ -7,6 +7,8 @@ set input_column 24.0
 set spine_height 48.0
 set slice_channel 6.0
 set edge_margin 3.0
+# Eight rows along the north and south edges hold the L2 port buffers.
+set port_band 2.16
 set core_margin 1.08
 set slice_halo 3.0
 set slice_grid_x 0.432
@@ -28,6 +30,12 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # POWER
+# The top's own rows have M1 and M2 rails and M5 and M6 straps. M7, M8 and
+# M9 run over the whole die: M7 lies under each M9 strap and meets the
+# slices' M6 pins, M8 joins the M9 straps across. Widths stay inside the
+# deck's limits (M7 an odd multiple of 32 nm up to 0.64 um, M8 and M9 up
+# to 2 um), and the via pitches keep V6 and V7 cuts 45 nm and V8 cuts
+# 57 nm apart.
 set tap_distance 25
 set rail_width 0.018
 set m5_strap_width 0.12
@@ -36,14 +44,20 @@ set m5_strap_pitch 2.16
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
-set m8_strap_width 0.288
-set m8_strap_spacing 0.096
-set m9_strap_width 1.6
-set m9_strap_spacing 1.0
-set m9_strap_pitch 25.0
-set cut_pitch_m6_m8 0.08
-set cut_pitch_m9 0.114
-# bumps of each rail 50 um apart, over the middle of the slices' macro rows
+set mesh_pitch 8.0
+set mesh_offset 2.0
+set m7_strap_width 0.544
+set m9_strap_width 1.92
+set m8_strap_width 1.92
+set m8_strap_pitch 10.8
+set m8_strap_offset 2.0
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m7_m8 0.08
+set cut_pitch_m8_m9 0.114
+# The channels between slices have no rows, so the slices' grid halo
+# (west, south, east, north) covers them and no strap is drawn there.
+set slice_grid_halo {3.0 3.0 3.4 3.0}
+# Bumps of each rail 50 um apart, over the middle of the slices' macro rows
 set bump_pitch 50.0
 set bump_row_inset 15.0
 
