@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Each target runs its script and passes on the script's exit code. The
 # benches are rebuilt on every run.
-.PHONY: check-lines48 check-latency check-scan-slice
+.PHONY: check-lines48 check-latency check-scan-slice check-scan-top
 
 check-lines48:
 	@OUT=$(BUILD)/lines48 bash tests/lines/run.sh
@@ -15,11 +15,19 @@ check-scan-slice: $(SLICE_DIR)/7_dplace.v
 	@OUT=$(BUILD)/scan NETLIST=$(SLICE_DIR)/7_dplace.v CHAINS=$(SLICE_DIR)/6_stitch.chains \
 		bash tests/scan/run.sh
 
+# The routed netlists of both levels, as the layout flow leaves them. Like
+# the routed design checks, this target builds nothing and fails on a file
+# that is missing.
+check-scan-top:
+	@LEVEL=top OUT=$(BUILD)/scan-top NETLIST=$(TOP_DIR)/final.v CHAINS=$(TOP_DIR)/6_stitch.chains \
+		SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_CHAINS=$(SLICE_DIR)/6_stitch.chains bash tests/scan/run.sh
+
 help::
 	@echo "Own checks:"
 	@echo "  check-lines48             workload and sixteen-line interleave of the top bench at LINES = 48"
 	@echo "  check-latency             acceptance to staging write, first and second wave, at most 8 edges"
 	@echo "  check-scan-slice          scan shift through every chain of $(SLICE_DIR)/7_dplace.v"
+	@echo "  check-scan-top            scan shift through all 36 chains of the routed top and its slices"
 
 # The same floorplan check on the routed slice, without the planned growth
 .PHONY: check-floorplan-routed
