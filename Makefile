@@ -42,6 +42,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include model/Makefile.inc
 include tests/checks.mk
 

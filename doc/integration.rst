@@ -58,6 +58,8 @@ Hand-off views
 For each level, before and after the kit update ECO: GDS, LEF (the
 partition), Liberty at the slow, typical and fast corners (the
 partition), the routed netlist, SPEF, the SDC by mode, and the pin
-order. They are built by ``make views`` into ``build/views``. The
-staging macros have a typical Liberty view only, so every timing figure
-that rests on them is an estimate.
+order. ``make handoff`` writes them into ``build/handoff/SET/LEVEL``,
+where the set ``frozen`` is the design before the ECO, and the Hand-off
+views note describes the files and how they are made. The staging macros
+have a typical Liberty view only, so every timing figure that rests on
+them is an estimate.

@@ -1,0 +1,159 @@
+Hand-off views
+==============
+
+Each level, ``ssc_slice`` and ``ssc_top``, is handed over as one set of
+views written from its routed database. ``make handoff`` writes the
+slice's set and then the top's into ``build/handoff/SET/LEVEL/``, and
+``make check-handoff`` checks both. The set ``frozen`` is the design
+before the kit update ECO and is the default of ``HANDOFF_SET``. The
+ECO's set comes from the same rules with the ECO's databases named:
+
+::
+
+   make handoff HANDOFF_SET=eco HANDOFF_SLICE_DIR=DIR HANDOFF_TOP_DIR=DIR
+
+The views are written from the routed database as it stands. The
+targets build no layout stage and fail on a missing source file. A
+signature of their inputs' content (the source database, netlist, DEF
+and GDS, the scripts, the settings and the constraints) decides when a
+set is written again.
+
+Files
+-----
+
+==================== ====================================================== ==================================
+File                 Contents                                               Mode and corner
+==================== ====================================================== ==================================
+``LEVEL.gds``        layout, for the top with the eight slices merged in    none
+``LEVEL.v``          routed netlist, without fill, decap and tap cells      none
+``LEVEL.def``        routed DEF with fill, taps and supply nets             none
+``LEVEL.lef``        abstract: signal and supply pins, and every layer      none
+                     in use blocked over the whole die
+``LEVEL_SS.lib``     timing model of the routed level                       func and shift arcs, SS
+``LEVEL_TT.lib``     timing model                                           func and shift arcs, TT
+``LEVEL_FF.lib``     timing model                                           func and shift arcs, FF
+``LEVEL_SS.spef``    extracted wires of the routed level                    SS
+``LEVEL_FF.spef``    extracted wires                                        FF
+``LEVEL_func.sdc``   the constraints of the functional mode, as read        func
+``LEVEL_shift.sdc``  the constraints of scan shift, as read                 shift
+``LEVEL_pins.csv``   pin order                                              none
+``MANIFEST.txt``     sha256 of every file, the sources and the commit       none
+==================== ====================================================== ==================================
+
+The GDS, netlist and DEF are copies of the final stage's files, which
+sign-off reads. ``sha256sum -c MANIFEST.txt`` in the set's folder checks
+the files against the manifest. The manifest also gives the sha256 of
+each source file and the commit of the scripts, with a note when the
+working tree held uncommitted changes.
+
+How they are made
+-----------------
+
+Each level takes five sessions of the layout tool, all on its routed
+database:
+
+- One session for each corner (SS, TT, FF) reads only that corner's
+  Liberty, extracts the wires, and writes the corner's SPEF and timing
+  model. With several corners loaded, a model would carry the slow
+  corner's clock-to-output at every corner. The SS session also writes
+  the abstract and the pin order, ahead of extraction.
+- One session for each mode (func, shift) reads SS and FF together with
+  the SPEF of each, reads the level's SDC in that mode with the clock
+  tree marked as built, and writes the constraints back with
+  ``write_sdc``.
+
+The top's sessions read the slices through the slice views of the same
+set, so the top's timing model and constraints rest on the slice's
+models at the same corner.
+
+Timing models
+-------------
+
+We write one model for each corner that holds the arcs of both modes.
+The func constraints are read without their driving cells, and the case
+analysis on ``scan_en`` is then removed, so the model has setup and hold
+arcs on ``scan_en`` and every ``scan_in`` beside the functional ones. A
+model written in func would lose the shift paths, and one written in
+shift would lose the functional paths behind the scan multiplexers.
+
+The constraints hold ``scan_en`` by case analysis in each mode, at 0 in
+func and at 1 in shift. At the top that constant reaches each slice's
+``scan_en`` pin, so its arcs drop out in both modes. The ``scan_in``
+arcs stay in func too, where the scan ports' budgets of 20% of the
+period time them. That check is a little pessimistic, since the slice
+ignores ``scan_in`` with ``scan_en`` low.
+
+- Clocks are propagated through the routed tree on extracted wires. The
+  clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+  arcs with the built tree's latency, and every setup, hold and
+  clock-to-output arc counts from the clock port, so the tree is already
+  in them. No clock latency is to be set on the instance.
+- The driving cells of the constraints are left out, because the model
+  would count the driver of the clock port into every arc.
+- The 5% derates of the constraints, and the 10% of the staging macro,
+  are in the arcs. A derate that the integrator applies to the
+  instance's arcs comes on top of them, which makes the clock-to-output
+  arcs pessimistic by that derate.
+- Path exceptions that name ``-to`` or ``-through`` points are not in
+  the model, so where they relax a path the model is tighter than the
+  constraints. The reset inputs of the top have setup arcs and no hold
+  arcs, as their false path for hold gives.
+- The staging macro has a typical view only, so every figure that rests
+  on it, at every corner, is an estimate.
+
+Parasitics
+----------
+
+The kit's extraction rules hold a single RC model, so the SS and the FF
+SPEF carry the same resistance and capacitance. The corner shows only in
+the Liberty that each SPEF is timed with. Each corner's session extracts
+the database again, and two extractions can differ in the last digit of
+a coupling value and in the splitting of a few nets, which changes the
+files' sha256 but not their timing. The TT session times its own
+extraction too, which is kept in the set's ``work`` folder and is not
+handed over, because sign-off times SS and FF.
+
+Constraints
+-----------
+
+The SDC files are the level's constraints as the timer reads them on the
+routed design, so the integrator needs none of the project's variables
+or helper scripts. Port budgets count from the register whose clock
+arrival lies nearest the mean at SS and FF, which the files name with
+``-reference_pin``. These files are read with the level's netlist and
+SPEF and with propagated clocks, which they set. The driving cells name
+the slow corner's library. At the top, the slices' constraints are not
+read: the slice views stand in for them.
+
+Pin order
+---------
+
+``LEVEL_pins.csv`` begins with a line that names its generator, followed
+by the column names ``port,direction,layer,edge,x_um,y_um``. Each row is
+one pin shape of a signal port with the centre of the shape in um. Rows
+go edge by edge (N, E, S, W), by increasing x on the north and south
+edges and by increasing y on the east and west edges. Each pin's edge is
+the die edge that its shape touches, and a shape that touches none or
+two stops the run. The supply pins are not listed, and they are in the
+abstract and the DEF.
+
+Checks
+------
+
+``make check-handoff`` fails unless, for each level:
+
+- every file of the table is present and not empty, and the folder holds
+  no other file
+- the ports of the netlist, with their directions, equal the signal pins
+  of the abstract, of the pin order, of the DEF and of each timing model
+- each pin order row lies on its edge, in order, on a layer that the
+  abstract gives the pin
+- each timing model is the level's only cell, and every clock pin has
+  its clock tree arcs
+- each SPEF names the level and holds nets
+- each SDC names only the level's ports, and only pins of the netlist's
+  instances, and holds ``scan_en`` at 0 in func and at 1 in shift
+- the manifest names the commit and the sources, lists every file, and
+  each file still has its listed sha256
+
+The check reads the set as it stands and builds nothing.

@@ -1,0 +1,103 @@
+# HAND-OFF VIEWS
+# Each level's set is written from its routed database as it stands, so
+# these targets build no layout stage and fail on a source file that is
+# missing. HANDOFF_SET names the set, and the source folders may point at
+# another run's databases, such as the ECO's.
+HANDOFF_SET ?= frozen
+HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_SET)
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+HANDOFF_SOURCE_FILES := 11_final.odb final.v final.def final.gds
+HANDOFF_SPEF_CORNERS := SS FF
+HANDOFF_PHYSICAL_CORNER := SS
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_manifest.py flow/corners.tcl $(LAYOUT_COMMON)
+
+# $(call handoff_files,LEVEL)
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .def .lef _pins.csv \
+	$(foreach corner,$(LAYOUT_CORNERS),_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# The top is timed on the slice's views of the same set
+HANDOFF_BLOCKS_ssc_top = $(addprefix $(HANDOFF_DIR)/ssc_slice/ssc_slice,.lef $(foreach corner,$(LAYOUT_CORNERS),_$(corner).lib))
+
+# $(call handoff_level,LEVEL,SOURCE)
+define handoff_level
+$(HANDOFF_WORK)/$(1)/views.sig: $(HANDOFF_BLOCKS_$(1)) FORCE
+	@for file in $(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)); do \
+		test -s $$$$file || { echo "no $$$$file: the hand-off of $(1) needs its routed database"; exit 1; }; \
+	done
+	$$(call signature,$(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)) $(HANDOFF_BLOCKS_$(1)) $(HANDOFF_SCRIPTS) \
+		flow/settings/$(1).tcl constraints/$(1).sdc $(PORT_HELPER),\
+		level=$(1) set=$(HANDOFF_SET) source=$(2) corners=$(LAYOUT_CORNERS) $(TOOL_VERSIONS))
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/views.sig
+	@mkdir -p $$(@D)
+	@cp $(2)/final.gds $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/views.sig
+	@mkdir -p $$(@D)
+	@cp $(2)/final.v $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_WORK)/$(1)/views.sig
+	@mkdir -p $$(@D)
+	@cp $(2)/final.def $$@
+
+# Timing model and wires of one corner a session. The first corner's
+# session also writes the abstract and the pin order. Wires of a corner
+# that sign-off does not time stay in the work folder.
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/views.sig
+	@echo "hand-off views of $(1) at $$*"
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$(@D)/$(1)_$$*.spef $$(if $$(filter $(HANDOFF_PHYSICAL_CORNER),$$*),$$(@D)/$(1).lef $$(@D)/$(1)_pins.csv)
+	@CORNER=$$* HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_LIB=$$(abspath $$@) \
+		HANDOFF_SPEF=$$(abspath $$(if $$(filter $(HANDOFF_SPEF_CORNERS),$$*),$$(@D),$(HANDOFF_WORK)/$(1))/$(1)_$$*.spef) \
+		$$(if $$(filter $(HANDOFF_PHYSICAL_CORNER),$$*),HANDOFF_LEF=$$(abspath $$(@D)/$(1).lef) HANDOFF_PINS=$$(abspath $$(@D)/$(1)_pins.csv)) \
+		$$(if $(HANDOFF_BLOCKS_$(1)),HANDOFF_BLOCK_VIEWS=$(abspath $(HANDOFF_DIR)/ssc_slice)) \
+		$$(call layout_run,$(1),flow/handoff.tcl,$(HANDOFF_WORK)/$(1)/views_$$*.log)
+	@grep -h "^report:" $(HANDOFF_WORK)/$(1)/views_$$*.log
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/$(1)_%.lib
+	@test -s $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1)_pins.csv: $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_PHYSICAL_CORNER).lib
+	@test -s $$@
+
+# Constraints of one mode, as read on the routed design with the wires
+# of every corner that sign-off times
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/views.sig \
+		$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
+	@echo "hand-off constraints of $(1) in $$*"
+	@rm -f $$@
+	@MODE=$$* HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_SDC=$$(abspath $$@) \
+		HANDOFF_SPEFS='$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(corner) $(abspath $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef))' \
+		$$(if $(HANDOFF_BLOCKS_$(1)),HANDOFF_BLOCK_VIEWS=$(abspath $(HANDOFF_DIR)/ssc_slice)) \
+		$$(call layout_run,$(1),flow/handoff.tcl,$(HANDOFF_WORK)/$(1)/constraints_$$*.log)
+	@grep -h "^report:" $(HANDOFF_WORK)/$(1)/constraints_$$*.log
+
+$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(HANDOFF_WORK)/$(1)/views.sig $(call handoff_files,$(1))
+	@python3 flow/handoff_manifest.py --out $$@ --set $(HANDOFF_SET) --level $(1) \
+		--sources $(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)) $(HANDOFF_BLOCKS_$(1)) --files $(call handoff_files,$(1))
+	@echo "hand-off set $(HANDOFF_SET) of $(1) in $$(@D)"
+endef
+
+$(eval $(call handoff_level,ssc_slice,$(HANDOFF_SLICE_DIR)))
+$(eval $(call handoff_level,ssc_top,$(HANDOFF_TOP_DIR)))
+
+.PHONY: handoff-slice handoff-top handoff check-handoff
+handoff-slice: $(HANDOFF_DIR)/ssc_slice/MANIFEST.txt
+handoff-top: $(HANDOFF_DIR)/ssc_top/MANIFEST.txt
+handoff: handoff-slice handoff-top
+
+# Builds nothing: the check reads the set as it stands
+check-handoff:
+	@python3 tests/handoff/check.py $(HANDOFF_DIR) ssc_slice ssc_top
+
+help::
+	@echo "Hand-off:"
+	@echo "  handoff-slice, handoff-top  views of each routed level in $(HANDOFF_DIR)/LEVEL"
+	@echo "  handoff                   both levels; HANDOFF_SET, HANDOFF_SLICE_DIR and HANDOFF_TOP_DIR name the set and its sources"
+	@echo "  check-handoff             every view of both levels present and naming the same ports"
