@@ -43,6 +43,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include model/Makefile.inc
 include tests/checks.mk
 
