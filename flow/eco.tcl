@@ -33,10 +33,7 @@ save_stage 1_unfilled
 
 # Every instance as it stands before the edits, to tell later which cells
 # are new, resized or moved.
-set start_state [dict create]
-foreach inst [$block getInsts] {
-  dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set start_state [cell_state]
 
 # REPLACEMENT
 global_route -start_incremental

@@ -120,6 +120,16 @@ proc replace_withdrawn {withdrawn swaps pairs} {
 }
 
 # PLACEMENT
+# Master, place and status of every instance, to tell later which cells
+# are new, resized or moved
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
 # Cells that kept their master and place stay locked while the new and
 # resized ones are legalized around them.
 proc legalize_changed {start_state} {

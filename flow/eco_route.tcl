@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/settings/eco.tcl
 source $::env(FLOW_DIR)/eco_edit.tcl
 set lib_dir $::env(KIT_UPDATE)/lib
 set rc_tcl $::env(KIT_UPDATE)/setRC.tcl
@@ -30,6 +31,47 @@ if {$violations > 0 || $antennas > 0} {
   fail "detailed route left $violations violations and $antennas antenna violations"
 }
 save_stage 5_droute
+
+# HOLD ON EXTRACTED WIRES
+# The global routes read the staging macros' clock nets shorter than
+# extraction does, which left a read address into a macro with 4 ps of
+# hold at FF. The ends under the routed margin are repaired on the
+# extracted wires, and the nets that this changed are routed again.
+extract_parasitics -ext_model_file $rules
+write_spef [stage_path 5_droute.spef]
+foreach corner $repair_corners {
+  read_spef -corner $corner [stage_path 5_droute.spef]
+}
+read_built_constraints
+report_corners $repair_corners
+set start_state [cell_state]
+set hold_repair_args {}
+set hook $::env(TOOL_HOOKS)/hooks/hold_repair.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_args
+set_dont_use $hold_cells
+legalize_changed $start_state
+set touched [touched_nets $start_state]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "report: [llength $touched] nets to route again after hold repair"
+global_route -end_incremental
+detailed_route -output_drc [stage_path 5_droute_drc.rpt] {*}$route_args
+set violations [drt::detailed_route_num_drvs]
+puts "report: router violations $violations after hold repair"
+if {$violations > 0} {
+  save_stage 5_droute_failed
+  fail "detailed route after hold repair left $violations violations"
+}
+save_stage 5_hold
 
 # FILL
 set fillers {}

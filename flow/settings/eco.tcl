@@ -29,3 +29,8 @@ set eco_pairs {
   OA21  {OAI21xp5 {A1 A1 A2 A2 B B Y @} INVx2 {A @ Y Y}}
   OA22  {OAI22xp5 {A1 A1 A2 A2 B1 B1 B2 B2 Y @} INVx2 {A @ Y Y}}
 }
+
+# ROUTED HOLD
+# Every end keeps the shift margin on the extracted wires; the functional
+# margin is spent on the global routes before.
+set routed_hold_margin 8.0
