@@ -145,8 +145,9 @@ ci:
 
 # SIGN-OFF
 # Every level from RTL to GDS, each level's whole sign-off run (the slice
-# first, since the top's needs it), then the project's own checks of the
-# routed design. The kit update ECO is not part of it yet.
+# first, since the top's needs it), the kit update ECO of each level on its
+# signed-off database with the ECO's own runs, then the project's own
+# checks of the routed design.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -154,6 +155,10 @@ signoff:
 	signoff run signoff/ssc_slice.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) final-top
 	signoff run signoff/ssc_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-slice
+	signoff run signoff/ssc_slice_eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-top
+	signoff run signoff/ssc_top_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
 	$(MAKE) check-latency check-lines48 check-scan-slice
 	bash tests/xcheck/run.sh
