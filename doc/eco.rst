@@ -1,0 +1,108 @@
+Kit update ECO
+==============
+
+After sign-off the kit withdraws every two-input XOR and XNOR cell and the
+lowest drive of each AO and OA family in each Vt, even where the family
+has one drive only, and raises the capacitance of every signal layer by
+10%. We apply the update to a copy of the installed kit at build time and
+run the ECO on the signed-off database of each level. The frozen RTL,
+scripts and databases stay as they are, so ``make`` still rebuilds the
+signed-off design, and the ECO writes into ``build/eco/LEVEL``.
+
+Updated kit
+-----------
+
+``make kit-update`` runs ``flow/kit_update.py`` into ``build/kit_update``:
+
+- the SS, TT and FF Liberty of the RVT, LVT and SLVT cells, without the
+  withdrawn cells (84 cells, 28 in each Vt), and the staging macro's view
+  as it is
+- the cells' LEFs without the withdrawn cells, so that a layout that
+  still holds one cannot be read with them
+- the extraction rules with the coupling and fringe capacitance of every
+  metal table raised 10%, the resistance tables kept
+- the layer and wire values of the flow with each capacitance raised 10%
+
+The script lists what it removed and scaled, and stops on any line that
+it cannot read. ``withdrawn.txt`` lists the withdrawn cells.
+
+Replacements
+------------
+
+Each withdrawn instance is replaced in place, under its own name:
+
+==================================== ==========================================
+Withdrawn                            Replacement
+==================================== ==========================================
+AO21, AO22, AO32, AO221, AO331,      the next whole drive of the family (x2),
+AO332, AO333, OA331, OA332, OA333    same pins
+x1
+AO211, AO222, AO31, AO322, OA221,    a wider family of the same kind, no larger
+OA222, OA31                          than the cell, with inputs tied together
+XOR2                                 AOI21xp5(a, b, NOR2xp33(a, b))
+XNOR2                                OAI21xp5(a, b, NAND2xp33(a, b))
+AO33, OA33, OA211, OA21, OA22        the AOI or OAI form and an INVx2
+==================================== ==========================================
+
+The families with a single drive have AOI and OAI forms in fractional
+drives only, which the flow otherwise bars. With whole-drive pairs the
+slice came out at 54.7% utilization on its frozen outline, above the
+band of the Specification, and with the fractional drives at 53.8%. The
+repair after the replacement upsizes them where timing needs it.
+``flow/settings/eco.tcl`` holds the tables.
+
+Steps
+-----
+
+``make eco-slice`` and ``make eco-top`` run the same scripts at both
+levels, with the level's own settings. Each step saves a database.
+
+======================== ======================================================
+Database                 Step
+======================== ======================================================
+``1_unfilled``           the signed-off ``11_final.odb`` with fill and decap
+                         cells removed
+``2_replaced``           withdrawn instances replaced, changed cells legalized
+                         with every unchanged cell locked
+``3_repaired``           design rules, setup and hold repaired at SS and FF on
+                         the updated Liberty and the raised wire values, and
+                         legalized again the same way
+``4_groute``             the wires of every net on a new, resized or moved
+                         cell destroyed, and those nets routed globally; the
+                         step stops under the level's setup floor
+``5_droute``             detailed route of those nets around the kept wires
+``5_hold``               hold repaired on the extracted wires to 8 ps at every
+                         end, and the changed nets routed again
+``6_final``              fill, supply connections, DEF, netlist and GDS, and
+                         the SPEF extracted with the raised rules
+======================== ======================================================
+
+The top's GDS takes in the ECO'd slice's GDS, and the top's ECO reads the
+ECO'd slice's timing views, which are written one corner a session from
+the constraints without their driving cells, as for the frozen slice.
+Every step fails if a withdrawn instance is left, and ``make`` counts
+them again in each ECO'd netlist with ``flow/eco_count.py``.
+
+The global routes read the staging macros' clock nets shorter than
+extraction does. On the slice this hid a read address that reached a
+macro with 4 ps of hold at FF after routing, so one round of hold repair
+follows on the extracted wires. It repairs only the ends under its
+margin; padding every narrow end cost 1,100 buffers on the slice.
+
+Sign-off
+--------
+
+``signoff/ssc_slice_eco.toml`` and ``signoff/ssc_top_eco.toml`` include
+the same locked limits as the normal configurations and give every
+corner the updated Liberty and extraction rules, and the platform the
+updated cell LEFs. The synthesized netlist that sign-off compares with is
+the level's own, with the same replacements (``flow/eco_netlist.tcl``).
+
+The frozen check keeps ports, pins, pin order and outline. The ECO
+replaces several thousand cells and moves their neighbours, so neither
+logic nor placement can be kept. Its start is the signed-off DEF less the
+instances of withdrawn cells (``flow/eco_start.py``), because sign-off
+reads the start with the updated LEFs.
+
+``make signoff`` runs both ECOs and their whole runs after the normal
+runs.
