@@ -90,8 +90,8 @@ reviews' findings.
 Found in sign-off
 -----------------
 
-This finding changed the plan's power grid at the top, so it is kept here
-too.
+These findings changed the plan's power grid at the top, so they are
+kept here too.
 
 == ======== ============================================= ============================================= =====================================
 #  Severity Failing case                                  Fix                                           Covered by
@@ -102,4 +102,8 @@ too.
             (V6, 45 nm). With M8 only over the input      rail, and the channels between slices carry
             column and spine, the input column's VSS      no straps below M7.
             reached a bump 250 um away: 8.4% drop.
+2  high     With each slice's own 44.3 mW counted, the    An area array of seven bump rows 37.8 um      Top sign-off ``ir``
+            two bump rows at the slices' outer edges      apart, one over the middle of each slice
+            left 4.28% (VDD) and 4.45% (VSS) of drop      row, the rails in a checkerboard, and M8
+            against 2.2%, worst at the slices' middles.   straps every 6 um a rail in place of 10.8.
 == ======== ============================================= ============================================= =====================================

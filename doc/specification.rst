@@ -249,8 +249,9 @@ M7, M8 and M9 over the whole die:
 - M9 straps of 1.92 um, one per rail every 8 um, are the supply pins.
 - M7 straps of 0.544 um lie under each M9 strap and meet the slices' M6
   pins and the top's own M6 straps wherever they cross them.
-- M8 straps of 1.92 um, one per rail every 10.8 um, join the M9 straps
-  across the die.
+- M8 straps of 1.92 um, one per rail every 6 um, join the M9 straps
+  across the die. Straps over 1 um wide need 1 um between them, which
+  sets the pitch.
 
 The M7 width is the largest odd multiple of the 32 nm minimum width that
 the deck's limit of 0.64 um allows through, and M8 and M9 stay under the
@@ -258,9 +259,18 @@ the deck's limit of 0.64 um allows through, and M8 and M9 stay under the
 0.288 um bar cuts and 0.08 um along them, V7 at 0.08 um and V8 at
 0.114 um, so that no two cuts come closer than the deck's 45 nm (57 nm
 for V8). The channels between slices have no rows and no straps below
-M7. The supply is fed at 44 bump sites on M9 over the two macro rows:
-along each row a VDD bump sits on every sixth VDD strap (48 um apart)
-and a VSS bump three straps further on, so the two rails alternate.
+M7.
+
+The supply is fed from an area array of 154 bump sites on M9 in seven
+rows, 37.8 um apart. One row runs over the middle of each slice row, one
+over the middle of the spine, and the others halfway between or 37.8 um
+beyond. Along each row a VDD bump sits on every sixth VDD strap (48 um
+apart) and a VSS bump three straps further on. The phase swaps from row
+to row, so the two rails form a checkerboard. The drop is set by the
+spreading from each 16 um pad into M9 and M8, so the dense M8 and the
+rows through the middle of the slices matter most. With bumps in two
+rows only, at the slices' outer edges, the drop was 4.3% against the
+top's 2.2%.
 
 Static IR drop is shared out as 2.2% for the top (bump to slice pin) and
 0.8% inside a slice, counting each staging macro's Liberty power plus the

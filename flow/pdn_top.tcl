@@ -45,20 +45,34 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # BUMPS
-# Bumps stand over the macro rows, where the macros draw most current. Each
-# rail has one on every step-th M9 strap of its net along a row, and the
-# other rail's bumps lie half a step along, so the two alternate. The list
-# gives the drop analysis its sources.
-set bump_rows {}
+# An area array: one row over the middle of each slice row, one over the
+# middle of the spine, one between each of these and one beyond each slice
+# row, about 38 um apart. Each rail has a bump on every step-th M9 strap of
+# its net along a row, and the other rail's bumps lie half a step along.
+# The phase swaps from row to row, so the rails form a checkerboard. The
+# list gives the drop analysis its sources.
+set slice_middles {}
 foreach inst [macros_of $slice_master] {
   set box [$inst getBBox]
-  lappend bump_rows [expr {[$inst getOrient] eq "MX" ? [$box yMax] - [dbu $bump_row_inset] : [$box yMin] + [dbu $bump_row_inset]}]
+  lappend slice_middles [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set bump_rows [lsort -integer -unique $bump_rows]
+set slice_middles [lsort -integer -unique $slice_middles]
+set south_middle [lindex $slice_middles 0]
+set north_middle [lindex $slice_middles end]
+set row_pitch [expr {($north_middle - $south_middle) / 4}]
+set bump_rows {}
+for {set row -1} {$row <= 5} {incr row} {
+  set y [expr {$south_middle + $row * $row_pitch}]
+  if {$y < [dbu $bump_edge_margin] || $y > [[$block getDieArea] yMax] - [dbu $bump_edge_margin]} {
+    error "bump row at [um $y] um lies within $bump_edge_margin um of the die edge"
+  }
+  lappend bump_rows $y
+}
 set bump_file [open [stage_path 3_pdn.bumps] w]
 set bumps 0
 set step [expr {round($bump_pitch / $mesh_pitch)}]
-foreach net_name {VDD VSS} phase [list 0 [expr {$step / 2}]] {
+set straps_of {}
+foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -67,13 +81,19 @@ foreach net_name {VDD VSS} phase [list 0 [expr {$step / 2}]] {
       }
     }
   }
-  set straps [lsort -integer -unique $straps]
-  for {set i $phase} {$i < [llength $straps]} {incr i $step} {
-    foreach y $bump_rows {
+  dict set straps_of $net_name [lsort -integer -unique $straps]
+}
+set row 0
+foreach y $bump_rows {
+  foreach net_name {VDD VSS} net_phase [list 0 [expr {$step / 2}]] {
+    set phase [expr {($net_phase + ($row % 2) * ($step / 2)) % $step}]
+    set straps [dict get $straps_of $net_name]
+    for {set i $phase} {$i < [llength $straps]} {incr i $step} {
       puts $bump_file [format "%s M9 %.3f %.3f" $net_name [um [lindex $straps $i]] [um $y]]
       incr bumps
     }
   }
+  incr row
 }
 close $bump_file
 puts "bumps: $bumps sites on [llength $bump_rows] rows"

@@ -49,7 +49,8 @@ set mesh_offset 2.0
 set m7_strap_width 0.544
 set m9_strap_width 1.92
 set m8_strap_width 1.92
-set m8_strap_pitch 10.8
+# Straps over 1 um wide keep 1 um apart on M8
+set m8_strap_pitch 6.0
 set m8_strap_offset 2.0
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m7_m8 0.08
@@ -57,9 +58,9 @@ set cut_pitch_m8_m9 0.114
 # The channels between slices have no rows, so the slices' grid halo
 # (west, south, east, north) covers them and no strap is drawn there.
 set slice_grid_halo {3.0 3.0 3.4 3.0}
-# Bumps of each rail 50 um apart, over the middle of the slices' macro rows
+# Bumps of each rail 48 um apart along a row, rows about 38 um apart
 set bump_pitch 50.0
-set bump_row_inset 15.0
+set bump_edge_margin 15.0
 
 # CLOCK TRIAL
 set trunk_buffer BUFx12f_ASAP7_75t_SL
