@@ -12,3 +12,17 @@ ssc_slice,setup_slack_ns,0.134826
 ssc_slice,synth_cells,21997
 ssc_slice,timed_endpoints,27556
 ssc_slice,wire_length_um,174166
+ssc_top,bench_elements_per_cycle,8
+ssc_top,cell_area_um2,4254.79
+ssc_top,core_area_um2,139195
+ssc_top,die_area_um2,140907
+ssc_top,excepted_endpoints,324
+ssc_top,exceptions,8
+ssc_top,hold_slack_ns,0.00487
+ssc_top,max_delays_ns,0.943
+ssc_top,period_ns,0.943
+ssc_top,power_mw,379.288
+ssc_top,setup_slack_ns,0.091153
+ssc_top,synth_cells,15205
+ssc_top,timed_endpoints,28666
+ssc_top,wire_length_um,539469

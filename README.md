@@ -14,36 +14,38 @@ top level `ssc_top` and eight copies of the hardened partition
 The placed slice: the staging macros stand along the write-port edge
 (south), the ingress edge faces the spine (north).
 
-**Status: not signed off.** Both levels are routed to GDS. The slice
-passes its whole recorded sign-off run (SIGNOFF PASS, run r11). The top's
-whole run (r10) still fails IR drop, DRC and the buffers at its L2 ports,
-and the kit update ECO and the hand-off views have not been started.
+**Status: not signed off.** Both levels are routed to GDS and each
+passes its whole recorded sign-off run (SIGNOFF PASS: slice r11, top
+r13). The design is not signed off until the kit update ECO passes at
+both levels; its status is below.
 
 ## Targets and results
 
-Figures come from the runs in [runs/](runs/README.rst). Runs r08 to r10
-were made on the flow of commit 9a906d5 and the RTL of commit 44daf7a
-(the slice's pressure threshold from commit 75a2e96). Every figure that
-rests on the staging macro's typical-only Liberty view is an estimate.
+Figures come from the runs in [runs/](runs/README.rst). Runs r08 to r11
+were made on the flow of commit 9a906d5 and r13 on the flow of commit
+409b333, all on the RTL of commit 44daf7a (the slice's pressure threshold
+from commit 75a2e96). The slice's figures of r08 and r11 were repeated
+exactly by its whole run on the build of r13. Every figure that rests on
+the staging macro's typical-only Liberty view is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps | setup +134.8 ps slice, +65.5 ps top (sign-off); +53.1 ps flat | r08, r10 | met at both levels and flat |
-| Hold at SS and FF | 8 ps uncertainty | +7.8 ps slice, +8.5 ps top (sign-off); +8.2 ps flat | r08, r10 | met |
-| APB clock | 10 ns, asynchronous | crossings bounded by 943 ps, listed and checked | r10 | met |
-| Scan shift | 10 ns, full scan | 4 chains a slice (1,493 and 1,494 flops), 4 at the top; shift simulation of the slice's chains passes; shift mode flat +253.8 ps setup | r09 | met in the slice; the top's chains are not simulated yet |
-| Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | sign-off's sdc and slack checks pass | r10 | met |
-| Clock insertion | 600 ps | 443.9 ps, flat over 53,048 clock pins | r10 | met |
-| Clock skew across partitions | 100 ps | 34.1 ps flat | r10 | met |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | setup +134.8 ps slice, +91.2 ps top (sign-off); +76.6 ps flat | r11, r13 | met at both levels and flat |
+| Hold at SS and FF | 8 ps uncertainty | +7.8 ps slice, +4.9 ps top (sign-off); +8.2 ps flat | r11, r13 | met |
+| APB clock | 10 ns, asynchronous | crossings bounded by 943 ps, listed and checked | r13 | met |
+| Scan shift | 10 ns, full scan | 4 chains a slice (1,493 and 1,494 flops), 4 at the top; shift simulation of all 36 chains passes (53,117 scan flops); shift mode flat +276.2 ps setup | r13 | met |
+| Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | sign-off's sdc and slack checks pass; a buffer at every port | r13 | met |
+| Clock insertion | 600 ps | 419.3 ps, flat over 53,048 clock pins | r13 | met |
+| Clock skew across partitions | 100 ps | 34.2 ps flat | r13 | met |
 | Latency to the staging write | 8 edges | 7 edges first wave, 8 second wave (`check-latency`) | r09 | met |
 | CAM search and allocate | one cycle | in one cycle, within the slice's setup slack | r08 | met |
 | Throughput | 8 elements a cycle | `FIGURE elements_per_cycle 8.000`, also at LINES 48 | r04, r09 | met on RTL and gate level |
-| SLVT share | 28% of cells | 1.84% slice, 6.22% top, 2.37% overall | r09 | met |
+| SLVT share | 28% of cells | 1.84% slice, 1.83% top, 1.84% overall | r13 | met |
 | Slice utilization | 52 to 54% | 53.18% routed | r08 | met |
-| Channels between slices | 12 um | 6.372 um | r09 | met |
-| Static IR drop | 2.2% top, 0.8% slice | slice 0.45%; top 4.37% VDD, 8.40% VSS | r08, r10 | open at the top |
-| DRC and LVS | no marker beyond a stock block's | slice clean; top LVS clean, DRC 84,745 V6 and 397 M7/M9 markers | r08, r10 | open at the top |
-| Cells | 26,000 a slice, 16,000 top, about 224,000 | 26,129 a slice, 29,101 top, 238,133 in all | r08, r10 | placed and routed |
+| Channels between slices | 12 um | 6.372 um | r13 | met |
+| Static IR drop | 2.2% top, 0.8% slice | slice 0.45%; top 1.81% VDD, 1.80% VSS with the slices' power | r11, r13 | met |
+| DRC and LVS | no marker beyond a stock block's | clean at both levels (the top's deck in 287 of 1,431 windows) | r11, r13 | met |
+| Cells | 26,000 a slice, 16,000 top, about 224,000 | 26,129 a slice, 29,827 top, 238,859 in all | r11, r13 | placed and routed |
 | Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | trial synthesis +11% slice cells, trial placement -23 ps | r06 | not started |
 
 ## Closed and open
@@ -59,18 +61,17 @@ Closed:
   floorplans, scan-stitched, clock-tree built and routed to GDS, with
   flat timing, clock insertion and skew, latency, scan shift, SLVT share
   and floorplan checks of the project's own.
-- The slice is signed off by its own level's run: SIGNOFF PASS in the
-  recorded whole run r11 (report excerpt in signoff/reports/).
+- Each level passes its own recorded whole sign-off run: SIGNOFF PASS in
+  r11 (slice) and r13 (top), with report excerpts in signoff/reports/.
+- The scan shift simulation of all 36 chains of the routed top and its
+  slices (`make check-scan-top`).
+- The hand-off views of both levels before the ECO (`make handoff`, set
+  `frozen`, described in doc/handoff.rst), which pass `make check-handoff`.
 
 Open (each stands in signoff/pending with its figure):
 
-- Top: IR drop (the M8 mesh covers only the input column and spine, and
-  no VSS bump stands over the input column), DRC in the grid's via
-  stacks and M7 joins, buffers at the 2,608 L2 ports, the clock pin at
-  the south end of the west edge, and a whole run with `--record`.
-- The scan shift simulation of the top's own chains.
-- The kit update ECO, its sign-off configuration, and the hand-off views
-  before and after it.
+- The kit update ECO of both levels and its sign-off runs.
+- The hand-off views after the ECO.
 
 Weaknesses seen and not yet acted on: during scan shift the staging
 macros' clock gates are open and their enables follow the shifting data,
@@ -84,11 +85,12 @@ the requirements' 26,000 and 16,000.
 ## RTL freeze
 
 The RTL is frozen at commit 44daf7a, the last commit that changed rtl/.
-The runs of r08 to r10 call for layout changes only. From here an RTL
+The runs of r08 to r13 call for layout changes only. From here an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit. The frozen outline is the slice's 120.204 x 103.14 um die at
-53.18% utilization and the top's 527.148 x 260.820 um die (Specification,
-Floorplan).
+53.18% utilization and the top's 527.148 x 267.300 um die (Specification,
+Floorplan). The top's die grew from 260.820 um in r13 for the port bands
+of the L2 buffers, a layout change.
 
 ## Use
 
@@ -97,7 +99,9 @@ Floorplan).
     make final-slice   # the slice from RTL to GDS
     make final-top     # the top on the routed slice's views, to GDS
     make model         # the ordering models (needs the rumur package)
-    make signoff       # every level to GDS, both whole sign-off runs, the own checks
+    make handoff       # hand-off views of both routed levels (HANDOFF_SET=frozen)
+    make eco-slice     # the kit update ECO of the slice (eco-top for the top)
+    make signoff       # every level to GDS, the ECOs, all whole sign-off runs, the own checks
 
 The test command is `make ci`. It runs sign-off's lock, design, bench,
 mutant and coverage checks of both levels, the slice's flow through detailed placement
@@ -107,7 +111,7 @@ top's mutants are the longest step (18 minutes) and the other groups run
 beside them.
 
 `make signoff` has not been run as one command yet; its steps were run
-one by one for runs r08 to r12, and the kit update ECO is not part of it.
+one by one for runs r08 to r13.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
