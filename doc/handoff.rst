@@ -10,7 +10,13 @@ ECO's set comes from the same rules with the ECO's databases named:
 
 ::
 
-   make handoff HANDOFF_SET=eco HANDOFF_SLICE_DIR=DIR HANDOFF_TOP_DIR=DIR
+   make handoff-eco
+   make check-handoff-eco
+
+which name the set ``eco``, the ECO's folders, its final database
+``6_final`` and the updated kit (``HANDOFF_SET``, ``HANDOFF_SLICE_DIR``,
+``HANDOFF_TOP_DIR``, ``HANDOFF_DB`` and ``HANDOFF_KIT``). That set is
+timed on the updated kit's Liberty and extracted with its raised rules.
 
 The views are written from the routed database as it stands. The
 targets build no layout stage and fail on a missing source file. A

@@ -6,13 +6,18 @@
 HANDOFF_SET ?= frozen
 HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_DB ?= 11_final
+# The updated kit's folder, for a set timed and extracted on it
+HANDOFF_KIT ?=
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_SET)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 
-HANDOFF_SOURCE_FILES := 11_final.odb final.v final.def final.gds
+HANDOFF_SOURCE_FILES := $(HANDOFF_DB).odb final.v final.def final.gds
 HANDOFF_SPEF_CORNERS := SS FF
 HANDOFF_PHYSICAL_CORNER := SS
 HANDOFF_MODES := func shift
+HANDOFF_KIT_FILES := $(if $(HANDOFF_KIT),$(HANDOFF_KIT)/kit_update.sig $(HANDOFF_KIT)/withdrawn.txt)
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) $(if $(HANDOFF_KIT),KIT_UPDATE=$(abspath $(HANDOFF_KIT)))
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_manifest.py flow/corners.tcl $(LAYOUT_COMMON)
 
 # $(call handoff_files,LEVEL)
@@ -30,9 +35,9 @@ $(HANDOFF_WORK)/$(1)/views.sig: $(HANDOFF_BLOCKS_$(1)) FORCE
 	@for file in $(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)); do \
 		test -s $$$$file || { echo "no $$$$file: the hand-off of $(1) needs its routed database"; exit 1; }; \
 	done
-	$$(call signature,$(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)) $(HANDOFF_BLOCKS_$(1)) $(HANDOFF_SCRIPTS) \
+	$$(call signature,$(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)) $(HANDOFF_BLOCKS_$(1)) $(HANDOFF_SCRIPTS) $(HANDOFF_KIT_FILES) \
 		flow/settings/$(1).tcl constraints/$(1).sdc $(PORT_HELPER),\
-		level=$(1) set=$(HANDOFF_SET) source=$(2) corners=$(LAYOUT_CORNERS) $(TOOL_VERSIONS))
+		level=$(1) set=$(HANDOFF_SET) source=$(2) kit=$(HANDOFF_KIT) corners=$(LAYOUT_CORNERS) $(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/views.sig
 	@mkdir -p $$(@D)
@@ -53,7 +58,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/views.sig
 	@echo "hand-off views of $(1) at $$*"
 	@mkdir -p $$(@D)
 	@rm -f $$@ $$(@D)/$(1)_$$*.spef $$(if $$(filter $(HANDOFF_PHYSICAL_CORNER),$$*),$$(@D)/$(1).lef $$(@D)/$(1)_pins.csv)
-	@CORNER=$$* HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_LIB=$$(abspath $$@) \
+	@CORNER=$$* $(HANDOFF_ENV) HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_LIB=$$(abspath $$@) \
 		HANDOFF_SPEF=$$(abspath $$(if $$(filter $(HANDOFF_SPEF_CORNERS),$$*),$$(@D),$(HANDOFF_WORK)/$(1))/$(1)_$$*.spef) \
 		$$(if $$(filter $(HANDOFF_PHYSICAL_CORNER),$$*),HANDOFF_LEF=$$(abspath $$(@D)/$(1).lef) HANDOFF_PINS=$$(abspath $$(@D)/$(1)_pins.csv)) \
 		$$(if $(HANDOFF_BLOCKS_$(1)),HANDOFF_BLOCK_VIEWS=$(abspath $(HANDOFF_DIR)/ssc_slice)) \
@@ -72,7 +77,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/views.sig \
 		$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
 	@echo "hand-off constraints of $(1) in $$*"
 	@rm -f $$@
-	@MODE=$$* HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_SDC=$$(abspath $$@) \
+	@MODE=$$* $(HANDOFF_ENV) HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_SDC=$$(abspath $$@) \
 		HANDOFF_SPEFS='$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(corner) $(abspath $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef))' \
 		$$(if $(HANDOFF_BLOCKS_$(1)),HANDOFF_BLOCK_VIEWS=$(abspath $(HANDOFF_DIR)/ssc_slice)) \
 		$$(call layout_run,$(1),flow/handoff.tcl,$(HANDOFF_WORK)/$(1)/constraints_$$*.log)
@@ -87,10 +92,18 @@ endef
 $(eval $(call handoff_level,ssc_slice,$(HANDOFF_SLICE_DIR)))
 $(eval $(call handoff_level,ssc_top,$(HANDOFF_TOP_DIR)))
 
-.PHONY: handoff-slice handoff-top handoff check-handoff
+.PHONY: handoff-slice handoff-top handoff check-handoff handoff-eco check-handoff-eco
 handoff-slice: $(HANDOFF_DIR)/ssc_slice/MANIFEST.txt
 handoff-top: $(HANDOFF_DIR)/ssc_top/MANIFEST.txt
 handoff: handoff-slice handoff-top
+
+# The set after the kit update ECO, from the ECO's final databases
+HANDOFF_ECO = HANDOFF_SET=eco HANDOFF_SLICE_DIR=$(ECO_DIR)/ssc_slice HANDOFF_TOP_DIR=$(ECO_DIR)/ssc_top \
+	HANDOFF_DB=6_final HANDOFF_KIT=$(KIT_UPDATE_DIR)
+handoff-eco:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_ECO)
+check-handoff-eco:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_ECO)
 
 # Builds nothing: the check reads the set as it stands
 check-handoff:
@@ -101,3 +114,4 @@ help::
 	@echo "  handoff-slice, handoff-top  views of each routed level in $(HANDOFF_DIR)/LEVEL"
 	@echo "  handoff                   both levels; HANDOFF_SET, HANDOFF_SLICE_DIR and HANDOFF_TOP_DIR name the set and its sources"
 	@echo "  check-handoff             every view of both levels present and naming the same ports"
+	@echo "  handoff-eco, check-handoff-eco  the same for the set after the kit update ECO"

@@ -9,6 +9,14 @@ source $::env(FLOW_DIR)/corners.tcl
 # Stage paths lead to the source database, which may be another run's
 set ::env(RESULTS) $::env(HANDOFF_SOURCE)
 set level $::env(LEVEL)
+set source_db $::env(HANDOFF_DB)
+
+# The ECO's set is timed and extracted on the updated kit
+set extraction_rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(KIT_UPDATE)]} {
+  set lib_dir $::env(KIT_UPDATE)/lib
+  set extraction_rules $::env(KIT_UPDATE)/rcx_patterns.rules
+}
 
 # The kit's extraction rules hold one model, which every corner takes
 set extraction_models {SS 0 TT 0 FF 0}
@@ -72,7 +80,7 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   read_physical
   read_timing $corner
-  read_db [stage_path 11_final.odb]
+  read_db [stage_path $source_db.odb]
 
   # Abstract and pin order come before extraction, which drops the
   # router's patches.
@@ -85,7 +93,7 @@ if {[info exists ::env(CORNER)]} {
 
   # WIRES
   define_process_corner -ext_model_index [dict get $extraction_models $corner] $corner
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $extraction_rules
   write_spef $::env(HANDOFF_SPEF)
   read_spef $::env(HANDOFF_SPEF)
 
@@ -110,7 +118,7 @@ if {[info exists ::env(CORNER)]} {
   # corner that sign-off times.
   set mode $::env(MODE)
   set spefs $::env(HANDOFF_SPEFS)
-  open_corners 11_final [dict keys $spefs]
+  open_corners $source_db [dict keys $spefs]
   dict for {corner spef} $spefs {
     read_spef -corner $corner $spef
   }
