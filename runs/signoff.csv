@@ -12,6 +12,20 @@ ssc_slice,setup_slack_ns,0.134826
 ssc_slice,synth_cells,21997
 ssc_slice,timed_endpoints,27556
 ssc_slice,wire_length_um,174166
+ssc_slice_eco,bench_elements_per_cycle,1
+ssc_slice_eco,cell_area_um2,4305.43
+ssc_slice_eco,core_area_um2,8350.43
+ssc_slice_eco,die_area_um2,12397.8
+ssc_slice_eco,excepted_endpoints,0
+ssc_slice_eco,exceptions,2
+ssc_slice_eco,hold_slack_ns,0.007839
+ssc_slice_eco,period_ns,0.943
+ssc_slice_eco,power_mw,44.4689
+ssc_slice_eco,setup_slack_ns,0.071542
+ssc_slice_eco,synth_cells,24271
+ssc_slice_eco,timed_endpoints,27556
+ssc_slice_eco,utilization_spec_pct,53.7928
+ssc_slice_eco,wire_length_um,178272
 ssc_top,bench_elements_per_cycle,8
 ssc_top,cell_area_um2,4254.79
 ssc_top,core_area_um2,139195
