@@ -69,8 +69,13 @@ $(ECO_DIR)/$(1)/1_synth.v: $(ECO_DIR)/$(1)/1_synth.sig
 endef
 
 # The signed-off DEF without the withdrawn cells, for sign-off's frozen check
-$(ECO_DIR)/%/start.def: $(ECO_START_DIR)/%/final.def $(KIT_UPDATE) flow/eco_start.py
-	@python3 flow/eco_start.py --withdrawn $(KIT_UPDATE) --def $< --out $@
+$(ECO_DIR)/%/start.sig: $(ECO_START_DIR)/%/final.def $(KIT_UPDATE) FORCE
+	$(call signature,$(ECO_START_DIR)/$*/final.def flow/eco_start.py $(KIT_UPDATE),level=$*)
+
+$(ECO_DIR)/%/start.def: $(ECO_DIR)/%/start.sig
+	@python3 flow/eco_start.py --withdrawn $(KIT_UPDATE) --def $(ECO_START_DIR)/$*/final.def --out $@
+
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(ECO_DIR)/$(level)/start.sig)
 
 $(eval $(call eco_netlist,ssc_slice,$(ECO_START_DIR)/ssc_slice/1_synth.v))
 $(eval $(call eco_netlist,ssc_top,$(ECO_START_DIR)/ssc_top/1_synth.v $(ECO_SLICE_VIEWS)))
