@@ -147,7 +147,8 @@ ci:
 # Every level from RTL to GDS, each level's whole sign-off run (the slice
 # first, since the top's needs it), the kit update ECO of each level on its
 # signed-off database with the ECO's own runs, then the project's own
-# checks of the routed design.
+# checks of the routed design before and after the ECO and the hand-off
+# views of both sets.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -160,6 +161,8 @@ signoff:
 	$(MAKE) eco-top
 	signoff run signoff/ssc_top_eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
-	$(MAKE) check-latency check-lines48 check-scan-slice
+	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco
+	$(MAKE) handoff handoff-eco
+	$(MAKE) check-handoff check-handoff-eco
 	bash tests/xcheck/run.sh
 	bash tests/reset/run.sh

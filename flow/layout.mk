@@ -159,17 +159,22 @@ CLOCK_DIR := $(BUILD)/clock
 CLOCK_INSERTION_LIMIT ?= 600
 CLOCK_SKEW_LIMIT ?= 100
 
+# $(call clock_report,TOP_FOLDER,SLICE_FOLDER,OUT_FOLDER)
+define clock_report
+	@mkdir -p $(3)
+	@rm -f $(3)/clock_report.txt
+	@echo "clock report of the routed top in $(1), flat, at SS"
+	@$(call layout_env,ssc_top) TOP_NETLIST=$(CURDIR)/$(1)/final.v TOP_SPEF=$(CURDIR)/$(1)/final.spef \
+		SLICE_NETLIST=$(CURDIR)/$(2)/final.v SLICE_SPEF=$(CURDIR)/$(2)/final.spef CLOCK=clk \
+		INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(CURDIR)/$(3)/clock_report.txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(3)/clock_report.log 2>&1; \
+		status=$$?; cat $(3)/clock_report.txt 2>/dev/null || tail -n 20 $(3)/clock_report.log; \
+		grep -q "^verdict: PASS" $(3)/clock_report.txt 2>/dev/null && [ $$status -eq 0 ]
+endef
+
 .PHONY: clock-report
 clock-report: $(TOP_FINAL) $(SLICE_FINAL)
-	@mkdir -p $(CLOCK_DIR)
-	@rm -f $(CLOCK_DIR)/clock_report.txt
-	@echo "clock report of the routed top, flat, at SS"
-	@$(call layout_env,ssc_top) TOP_NETLIST=$(CURDIR)/$(TOP_DIR)/final.v TOP_SPEF=$(CURDIR)/$(TOP_DIR)/final.spef \
-		SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final.v SLICE_SPEF=$(CURDIR)/$(SLICE_DIR)/final.spef CLOCK=clk \
-		INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(CURDIR)/$(CLOCK_DIR)/clock_report.txt \
-		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1; \
-		status=$$?; cat $(CLOCK_DIR)/clock_report.txt 2>/dev/null || tail -n 20 $(CLOCK_DIR)/clock_report.log; \
-		grep -q "^verdict: PASS" $(CLOCK_DIR)/clock_report.txt 2>/dev/null && [ $$status -eq 0 ]
+	$(call clock_report,$(TOP_DIR),$(SLICE_DIR),$(CLOCK_DIR))
 
 # POWER SOURCES
 # The bumps of the top's grid as sign-off's feed points, written into its

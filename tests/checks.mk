@@ -65,3 +65,37 @@ help::
 	@echo "  check-flat-timing         setup and hold of both routed levels flat, func and shift at SS and FF"
 	@echo "  check-slvt                SLVT share of the placed cells of each level and of the whole design"
 	@echo "  check-floorplan-top       the routed top against its floorplan, pin and layer targets"
+
+# ROUTED DESIGN CHECKS AFTER THE ECO
+# The same checks on the kit update ECO's final files, each into its own
+# folder under $(ECO_CHECK_DIR). Flat timing and the clock report read the
+# ECO's SPEF, extracted with the raised capacitance. The scan chains keep
+# the frozen design's order, since the ECO changes no register. Every
+# check runs, and the target fails if any of them fails.
+ECO_CHECK_DIR = $(BUILD)/eco/checks
+ECO_TOP = $(BUILD)/eco/ssc_top
+ECO_SLICE = $(BUILD)/eco/ssc_slice
+
+.PHONY: check-eco
+check-eco:
+	@failed=0; \
+	OUT=$(ECO_CHECK_DIR)/flat TIMER=$(LAYOUT_TOOL) SDC=$(CONSTRAINTS)/ssc_top.sdc \
+		TOP_NETLIST=$(ECO_TOP)/final.v SLICE_NETLIST=$(ECO_SLICE)/final.v \
+		TOP_SPEF=$(ECO_TOP)/final.spef SLICE_SPEF=$(ECO_SLICE)/final.spef bash tests/flat/run.sh || failed=1; \
+	OUT=$(ECO_CHECK_DIR)/vt SLICE_DEF=$(ECO_SLICE)/final.def SLICE_NETLIST=$(ECO_SLICE)/final.v \
+		TOP_DEF=$(ECO_TOP)/final.def TOP_NETLIST=$(ECO_TOP)/final.v bash tests/vt/run.sh || failed=1; \
+	OUT=$(ECO_CHECK_DIR)/floorplan_top TIMER=$(LAYOUT_TOOL) CHECK_DB=$(ECO_TOP)/6_final.odb \
+		SLICE_LEF=$(ECO_SLICE)/views/ssc_slice.lef bash tests/floorplan/run.sh || failed=1; \
+	CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DB=$(ECO_SLICE)/6_final.odb || failed=1; \
+	LEVEL=top OUT=$(ECO_CHECK_DIR)/scan-top NETLIST=$(ECO_TOP)/final.v CHAINS=$(TOP_DIR)/6_stitch.chains \
+		SLICE_NETLIST=$(ECO_SLICE)/final.v SLICE_CHAINS=$(SLICE_DIR)/6_stitch.chains bash tests/scan/run.sh || failed=1; \
+	$(MAKE) --no-print-directory clock-report-eco || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL eco checks: see the lines above"; exit 1; fi; \
+	echo "PASS eco checks: flat timing, SLVT share, floorplans, scan shift and clock report after the ECO"
+
+.PHONY: clock-report-eco
+clock-report-eco:
+	$(call clock_report,$(ECO_TOP),$(ECO_SLICE),$(ECO_CHECK_DIR)/clock)
+
+help::
+	@echo "  check-eco                 the routed design checks on the kit update ECO's final files"
