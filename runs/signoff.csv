@@ -40,3 +40,17 @@ ssc_top,setup_slack_ns,0.091153
 ssc_top,synth_cells,15205
 ssc_top,timed_endpoints,28666
 ssc_top,wire_length_um,539469
+ssc_top_eco,bench_elements_per_cycle,8
+ssc_top_eco,cell_area_um2,4392.68
+ssc_top_eco,core_area_um2,139195
+ssc_top_eco,die_area_um2,140907
+ssc_top_eco,excepted_endpoints,324
+ssc_top_eco,exceptions,8
+ssc_top_eco,hold_slack_ns,0.006622
+ssc_top_eco,max_delays_ns,0.943
+ssc_top_eco,period_ns,0.943
+ssc_top_eco,power_mw,381.983
+ssc_top_eco,setup_slack_ns,0.06951
+ssc_top_eco,synth_cells,15453
+ssc_top_eco,timed_endpoints,28666
+ssc_top_eco,wire_length_um,542125
