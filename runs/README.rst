@@ -37,6 +37,13 @@ r13 top, global route              9_groute   +75.1     0         +3.0 (FF) 245 
 r13 top, detailed route            11_final   +84.0     0         +5.8 (FF) --           0      29,827 cells
 r13 top, recorded sign-off         final      +91.2     0         +4.9 (FF) --           0      4,255 um2
 r13 whole design, flat (func SS)   final      +76.6     0         +8.2 (FF) --           --     238,859 cells
+r14 slice ECO, global route        4_groute   +49.0     0         +8.2 (FF) none         --     28,827 cells
+r14 slice ECO, routed              6_final    +58.5     0         +8.2 (FF) none         0      28,828 cells
+r14 slice ECO, recorded sign-off   final      +71.5     0         +7.8 (FF) --           0      4,305 um2
+r15 top ECO, global route          4_groute   +53.1     0         -3.0 (FF) none         --     30,772 cells
+r15 top ECO, routed                6_final    +66.3     0         +8.5 (FF) none         0      30,774 cells
+r15 top ECO, recorded sign-off     final      +69.5     0         +6.6 (FF) --           0      4,393 um2
+r15 whole design after the ECO     final      +58.5     0         +8.2 (FF) --           --     261,398 cells
 === ============================== ========== ========= ========= ========= ============ ====== ============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
@@ -49,7 +56,10 @@ is the synthesis tool's own layout estimate. Run r07's slacks are the
 worst functional paths, without scan paths. Run r13 was made on the
 flow of commit 409b333; its global route left 245 tracks over the
 adjusted capacity (a) on 238 gcell edges, none short of real tracks, and
-its DRC count is 0 in the 287 windows sampled.
+its DRC count is 0 in the 287 windows sampled. Runs r14 and r15 are the
+kit update ECO on commit b07919a; their figures are at +10% wire
+capacitance on the updated kit, and their global-route rows are the
+ECO's own routes of the nets it touched.
 
 r01: slice outline
 ------------------
@@ -369,4 +379,131 @@ report, the scan shift of all 36 chains (238,931 cells, 13 s) and the
 hand-off check of the set ``frozen``. The sign-off hold of +4.9 ps at FF
 is the smallest margin. The top's sign-off times the slices by their
 views, while flat timing reads +8.2 ps over both levels.
+
+r14: the slice's kit update ECO
+-------------------------------
+
+The kit update withdraws 84 cells (28 in each Vt). ``make kit-update``
+writes the SS, TT and FF Liberty of the RVT, LVT and SLVT cells and the
+three cell LEFs without them, the extraction rules with 263 capacitance
+tables raised 10% (the 55 resistance tables kept), and the flow's wire
+values with 9 capacitances raised 10%. The script stops on a line that it
+cannot read, and it was seen to fail on a garbled row of the rules and on
+an unknown option in the wire values.
+
+The signed-off slice held 7,352 withdrawn instances. Families with a
+higher whole drive (AO21, AO22, AO32, AO221, AO331, AO332, OA331 and
+OA332 x1) take x2 in place. XOR2 and XNOR2 become a NOR2 or NAND2 and an
+AOI21 or OAI21, the single-drive AO33, OA33, OA211, OA21 and OA22 their
+AOI or OAI form and an inverter, and AO222, AO31, OA221, OA222 and OA31 a
+wider family with inputs tied. With whole drives only in the pairs the
+slice placed at 54.72% on its frozen outline, above the band of 52 to
+54%. With the fractional drives, which the flow bars by its own choice
+and not the kit's, it is 53.79%, and setup at global route was better
+too (+49.3 against +38.8 ps before repair).
+
+Repair on the global routes at SS and FF added one buffer for slew and
+422 hold cells; setup needed none. 20,774 of about 25,800 nets were
+routed again, since the new cells and their legalized neighbours touch
+most nets. The routed slice then read +4.3 ps of hold at FF on one
+staging macro's read address, which the global route had read above the
+margin, because it reads the macros' clock nets shorter than extraction.
+One round of hold repair on the extracted wires now follows the detailed
+route and repairs only the ends under its margin (one buffer; padding
+every narrow end had cost 1,133 buffers and 54.34%).
+
+::
+
+   report: start 7352 withdrawn instances
+   report: 20774 nets to route again
+   report: router violations 0, antenna violations 0
+   report: withdrawn instances 0
+   report: cells 28828 flops 5974 clock_gates 220 std_area 4305.4 macro_area 2106.7 core_area 11920.1 utilization 53.79
+   report: SS setup wns 58.5 tns 0.0 hold wns 23.8 tns 0.0
+   report: FF setup wns 244.7 tns 0.0 hold wns 8.2 tns 0.0
+
+The recorded whole run of ``signoff/ssc_slice_eco.toml`` ended SIGNOFF
+PASS with 29 checks passed. Its corners time the updated Liberty with
+the raised extraction rules, and its platform reads the updated cell
+LEFs, so a withdrawn cell would fail it. The frozen check keeps ports,
+pins, pin order and outline. The excerpt is
+signoff/reports/ssc_slice_eco_r14.txt.
+
+=========================== ============================ ============================
+Figure                      Signed off (r11)             After the ECO (r14)
+=========================== ============================ ============================
+Withdrawn instances         7,352                        0
+Cells (placed)              26,129                       28,828
+Setup SS / hold FF          +134.8 / +7.8 ps             +71.5 / +7.8 ps
+Utilization (Specification) 53.18%                       53.79%
+Cell area                   4,231.8 um2                  4,305.4 um2
+Wire length                 174,166 um                   178,272 um
+DRC, router violations      0, 0                         0, 0
+IR drop                     0.45%                        0.45%
+Power                       44.31 mW                     44.47 mW
+Clock latency, skew         148.2 ps, 11.6 ps            150.9 ps, 12.5 ps
+=========================== ============================ ============================
+
+r15: the top's kit update ECO
+-----------------------------
+
+The top's ECO starts from the top of r13 and reads the ECO'd slice's
+views, written one corner a session from the constraints without their
+driving cells. It replaced 4,355 withdrawn instances and routed 11,423
+nets again. The global route read FF hold at -3.0 ps, which the step does
+not judge; after detailed routing and the hold round on the extracted
+wires (8 nets routed again) it is +8.5 ps. The top's GDS takes in the
+ECO'd slice's GDS.
+
+::
+
+   report: start 4355 withdrawn instances
+   report: router violations 0, antenna violations 0
+   report: withdrawn instances 0
+   report: cells 30774 flops 5325 clock_gates 2 std_area 4392.7 macro_area 99182.7 core_area 139195.3 utilization 74.41
+   report: SS setup wns 66.3 tns 0.0 hold wns 28.7 tns 0.0
+   report: FF setup wns 244.1 tns 0.0 hold wns 8.5 tns 0.0
+
+The whole run of ``signoff/ssc_top_eco.toml`` passed every check but
+the record, which had no row yet, and the recorded run that followed
+ended SIGNOFF PASS with 30 checks passed. Its levels check finds the ECO'd slice's own
+passing run. ``make check-eco`` (commit ca9b8df) passes on the ECO's
+final files: flat setup +58.5 ps (func SS) and hold +8.2 ps (FF), shift
+setup +246.3 ps, clock insertion 433.9 ps and skew 33.8 ps over 53,048
+pins, SLVT 1.67% slice, 2.76% top and 1.80% overall, both floorplan
+checks (slice utilization 53.79%), and the scan shift of all 36 chains
+(261,470 cells). The hand-off set ``eco`` passes ``make
+check-handoff-eco``.
+
+=========================== ============================ ============================
+Figure                      Signed off (r13)             After the ECO (r15)
+=========================== ============================ ============================
+Withdrawn instances (top)   4,355                        0
+Cells (placed, top)         29,827                       30,774
+Setup SS / hold FF          +91.2 / +4.9 ps              +69.5 / +6.6 ps
+Setup SS / hold FF, flat    +76.6 / +8.2 ps              +58.5 / +8.2 ps
+Clock insertion, skew, flat 419.3 ps, 34.2 ps            433.9 ps, 33.8 ps
+Wire length (top)           539,469 um                   542,125 um
+DRC, router violations      0, 0                         0, 0
+IR drop                     1.81%                        1.82%
+Power (slices by own run)   379.3 mW                     382.0 mW
+=========================== ============================ ============================
+
+What the ECO runs leave unchecked or weak:
+
+- The frozen check's start is the signed-off DEF less the withdrawn
+  instances, because sign-off reads the start with the updated LEFs,
+  which lack those cells. The kept kinds (ports, pins, pin order,
+  outline) do not depend on the cells, but the check does not read the
+  signed-off file itself. Every replacement therefore counts as added.
+- Sign-off's synthesized netlist is the frozen one with the same
+  replacements, not a new synthesis of the RTL on the updated kit.
+- The slice's setup margin halved (+134.8 to +71.5 ps) and the top's fell
+  by 22 ps. The raised capacitance and the two-stage XOR2 have not been
+  split apart.
+- The ECO routes most nets again (80% in the slice), so it is close to a
+  full reroute around the kept clock tree.
+- Fractional drives are placed by the ECO although the flow bars them
+  elsewhere, and repair can upsize them but picks no other fractional
+  size.
 

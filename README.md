@@ -14,16 +14,16 @@ top level `ssc_top` and eight copies of the hardened partition
 The placed slice: the staging macros stand along the write-port edge
 (south), the ingress edge faces the spine (north).
 
-**Status: not signed off.** Both levels are routed to GDS and each
-passes its whole recorded sign-off run (SIGNOFF PASS: slice r11, top
-r13). The design is not signed off until the kit update ECO passes at
-both levels; its status is below.
+**Status: not signed off until `make signoff` passes as one command.** Both levels are routed to GDS, and each passes its
+recorded whole sign-off run before the kit update ECO (SIGNOFF PASS:
+slice r11, top r13) and after it (slice r14, top r15), with the
+project's own checks passing on both sets.
 
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst). Runs r08 to r11
-were made on the flow of commit 9a906d5 and r13 on the flow of commit
-409b333, all on the RTL of commit 44daf7a (the slice's pressure threshold
+were made on the flow of commit 9a906d5, r13 on the flow of commit
+409b333 and the ECO runs r14 and r15 on commit b07919a, all on the RTL of commit 44daf7a (the slice's pressure threshold
 from commit 75a2e96). The slice's figures of r08 and r11 were repeated
 exactly by its whole run on the build of r13. Every figure that rests on
 the staging macro's typical-only Liberty view is an estimate.
@@ -46,7 +46,7 @@ the staging macro's typical-only Liberty view is an estimate.
 | Static IR drop | 2.2% top, 0.8% slice | slice 0.45%; top 1.81% VDD, 1.80% VSS with the slices' power | r11, r13 | met |
 | DRC and LVS | no marker beyond a stock block's | clean at both levels (the top's deck in 287 of 1,431 windows) | r11, r13 | met |
 | Cells | 26,000 a slice, 16,000 top, about 224,000 | 26,129 a slice, 29,827 top, 238,859 in all | r11, r13 | placed and routed |
-| Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | trial synthesis +11% slice cells, trial placement -23 ps | r06 | not started |
+| Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +71.5 ps slice, +69.5 ps top, +58.5 ps flat; hold +7.8, +6.6 and +8.2 ps; IR 0.45% and 1.82%; insertion 433.9 ps, skew 33.8 ps; utilization 53.79%; SLVT 1.80% | r14, r15 | met |
 
 ## Closed and open
 
@@ -68,15 +68,32 @@ Closed:
 - The hand-off views of both levels before the ECO (`make handoff`, set
   `frozen`, described in doc/handoff.rst), which pass `make check-handoff`.
 
-Open (each stands in signoff/pending with its figure):
+- The kit update ECO of both levels on their signed-off databases
+  (doc/eco.rst), its own sign-off configurations, and the own checks on
+  its final files (`make check-eco`).
+- The hand-off views before and after the ECO (sets `frozen` and `eco`),
+  which pass `make check-handoff` and `make check-handoff-eco`.
 
-- The kit update ECO of both levels and its sign-off runs.
-- The hand-off views after the ECO.
+Open: nothing but the row below stands in signoff/pending.
 
-Weaknesses seen and not yet acted on: during scan shift the staging
-macros' clock gates are open and their enables follow the shifting data,
-which costs shift power; the layout run takes the setup checks off the
-scan ports, so the top's scan nets needed repeaters placed by the flow.
+Weaknesses seen and not yet acted on:
+
+- During scan shift the staging macros' clock gates are open and their
+  enables follow the shifting data, which costs shift power.
+- The layout run takes the setup checks off the scan ports, so the top's
+  scan nets needed repeaters placed by the flow.
+- The top's sign-off hold at FF is +4.9 ps before the ECO and +6.6 ps
+  after it, the smallest margins in the design.
+- The ECO places fractional drives, which the flow bars elsewhere, to
+  keep the slice inside its utilization band, and it routes about 80% of
+  the slice's nets again. Its frozen check starts from the signed-off DEF
+  less the withdrawn instances, and its synthesized netlist is the frozen
+  one with the same replacements (runs/, r14 and r15).
+- The top's IR report gives each slice one node, at its middle, so the
+  top's 1.81% rests on the bump rows that pass over the slices' middles.
+- The hand-off timing models carry the constraints' derates in their
+  arcs and drop path exceptions with -to or -through points, and the SS
+  and FF SPEF carry the same RC (doc/handoff.rst).
 
 The locked planned sizes in signoff/ (52,000 cells a slice, 32,000 at the
 top) are twice the requirements' estimates; the project counts against
