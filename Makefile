@@ -21,10 +21,12 @@ SLICE_RTL := $(shell python3 flow/rtl_files.py ssc_slice $(wildcard rtl/*.sv))
 TOP_RTL := $(shell python3 flow/rtl_files.py ssc_top $(wildcard rtl/*.sv) 2>/dev/null)
 PORT_HELPER := /opt/signoff/sdc.tcl
 
-# Timing view and abstract of the placed slice, once the layout flow has them
+# Timing view and abstract of the routed slice, which the top is always
+# synthesized on, so that its netlist does not depend on what the build
+# folder held
 SLICE_VIEW_LIB ?= $(SLICE_DIR)/views/ssc_slice_SS.lib
 SLICE_VIEW_LEF ?= $(SLICE_DIR)/views/ssc_slice.lef
-TOP_VIEWS = $(wildcard $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF))
+TOP_VIEWS = $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF)
 
 # SIGNATURES
 # Each stage depends on a signature file that holds the settings and the
@@ -50,7 +52,7 @@ include tests/checks.mk
 # SYNTHESIS
 # $(call synthesis_stage,LEVEL,OUT,VARIANT,RTL,VIEWS)
 define synthesis_stage
-$(2)/1_synth.sig: FORCE
+$(2)/1_synth.sig: $(filter $(BUILD)/%,$(5)) FORCE
 	$$(call signature,$(4) $(CONSTRAINTS)/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(PORT_HELPER) $(5) $(SYNTH_KIT),\
 		level=$(1) variant=$(3) lines=$(LINES) $(TOOL_VERSIONS))
 
@@ -121,7 +123,7 @@ check-constraints-slice: $(SLICE_DIR)/1_synth.v $(CHECK_SLICE_ODB)
 help::
 	@echo "Targets:"
 	@echo "  synth-slice               synthesize ssc_slice into $(SLICE_DIR)/1_synth.v"
-	@echo "  synth-top                 synthesize ssc_top into $(TOP_DIR)/1_synth.v (slice as black box or view)"
+	@echo "  synth-top                 synthesize ssc_top into $(TOP_DIR)/1_synth.v on the routed slice's views"
 	@echo "  synth-slice-kitupdate     the slice without the cells that the kit update withdraws"
 	@echo "  synth-top-kitupdate       the top without those cells"
 	@echo "  equiv-slice               prove $(EQ_SLICE_NETLIST) equal to the slice RTL"
