@@ -44,6 +44,7 @@ r15 top ECO, global route          4_groute   +53.1     0         -3.0 (FF) none
 r15 top ECO, routed                6_final    +66.3     0         +8.5 (FF) none         0      30,774 cells
 r15 top ECO, recorded sign-off     final      +69.5     0         +6.6 (FF) --           0      4,393 um2
 r15 whole design after the ECO     final      +58.5     0         +8.2 (FF) --           --     261,398 cells
+r16 make signoff, four levels      final      as r11-15 0         as r11-15 --           0      --
 === ============================== ========== ========= ========= ========= ============ ====== ============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
@@ -506,4 +507,32 @@ What the ECO runs leave unchecked or weak:
 - Fractional drives are placed by the ECO although the flow bars them
   elsewhere, and repair can upsize them but picks no other fractional
   size.
+
+r16: make signoff from a clean checkout
+---------------------------------------
+
+The first ``make signoff`` on a clean checkout (commit a6fdfc1) stopped
+at the top's global route, 10.9 ps of setup under its floor. The top had
+been synthesized with the slice as a black box, because its synthesis
+took the slice's views only when the build folder already held them,
+which it did in the builds of r13 to r15. The views are now a
+prerequisite of the top's synthesis (commit 31ec953), and a clean build
+then repeated the top netlist and layout of r13 exactly (same sha256 of
+both levels' final netlists).
+
+``make signoff`` on a clean checkout of commit 31ec953 took 98 minutes
+and ended::
+
+   SIGNOFF PASS ssc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ssc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssc_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssc_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Every record check passed against runs/signoff.csv. The own checks that
+it runs passed too: flat timing, SLVT share, both floorplan checks, the
+clock report, latency, throughput at LINES = 48 (8.000 elements a cycle),
+the scan shift of the slice and of all 36 top chains, the checks after
+the ECO, both hand-off sets and their checks, the four-state check and
+the reset runs. The lock check was not applicable in that checkout, which
+has no shared lock folder beside it; it passes in the recorded runs.
 

@@ -14,7 +14,10 @@ top level `ssc_top` and eight copies of the hardened partition
 The placed slice: the staging macros stand along the write-port edge
 (south), the ingress edge faces the spine (north).
 
-**Status: not signed off until `make signoff` passes as one command.** Both levels are routed to GDS, and each passes its
+**Status: signed off.** `make signoff` on a clean checkout of commit
+31ec953 (run r16, 98 minutes) ended SIGNOFF PASS for `ssc_slice`,
+`ssc_top`, `ssc_slice_eco` and `ssc_top_eco`, and every own check it
+runs passed. Both levels are routed to GDS, and each passes its
 recorded whole sign-off run before the kit update ECO (SIGNOFF PASS:
 slice r11, top r13) and after it (slice r14, top r15), with the
 project's own checks passing on both sets.
@@ -123,12 +126,14 @@ of the L2 buffers, a layout change.
 The test command is `make ci`. It runs sign-off's lock, design, bench,
 mutant and coverage checks of both levels, the slice's flow through detailed placement
 with its constraint, equivalence and floorplan checks, and the early
-sign-off run of both levels. It takes about 19 minutes on 15 cores; the
+sign-off run of both levels. It took 15 to 17 minutes on 15 cores (commits c4b100f and 31ec953); the
 top's mutants are the longest step (18 minutes) and the other groups run
 beside them.
 
-`make signoff` has not been run as one command yet; its steps were run
-one by one for runs r08 to r13.
+`make signoff` ran as one command on a clean checkout of commit 31ec953
+(run r16) in 98 minutes on 15 cores, with a CI run beside it for part of
+the time. Its lock check had no shared lock folder beside that checkout
+and was not applicable there; it passes in the recorded runs.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
