@@ -70,3 +70,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_elements_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 140910.0

@@ -77,7 +77,7 @@ Closed:
 - The hand-off views before and after the ECO (sets `frozen` and `eco`),
   which pass `make check-handoff` and `make check-handoff-eco`.
 
-Open: nothing but the row below stands in signoff/pending.
+Open: signoff/pending holds no row.
 
 Weaknesses seen and not yet acted on:
 
@@ -98,9 +98,10 @@ Weaknesses seen and not yet acted on:
   arcs and drop path exceptions with -to or -through points, and the SS
   and FF SPEF carry the same RC (doc/handoff.rst).
 
-The locked planned sizes in signoff/ (52,000 cells a slice, 32,000 at the
-top) are twice the requirements' estimates; the project counts against
-the requirements' 26,000 and 16,000.
+The `cells` figure of the locked limits (52,000 a slice, 32,000 at the
+top) is a ceiling at twice the requirements' estimates, not the planned
+size, and against those estimates the slice synthesizes to 21,997 cells
+and the top to 15,205 (26,000 and 16,000 estimated).
 
 ## RTL freeze
 
