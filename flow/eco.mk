@@ -27,7 +27,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_START_DIR ?= $(BUILD)
 ECO_SLICE_VIEWS := $(ECO_DIR)/ssc_slice/views/ssc_slice.lef \
 	$(foreach corner,$(LAYOUT_CORNERS),$(ECO_DIR)/ssc_slice/views/ssc_slice_$(corner).lib)
-ECO_COMMON := flow/eco_edit.tcl flow/settings/eco.tcl flow/corners.tcl $(LAYOUT_COMMON) $(KIT_UPDATE) \
+ECO_COMMON := flow/eco_edit.tcl flow/edits.tcl flow/settings/eco.tcl flow/corners.tcl $(LAYOUT_COMMON) $(KIT_UPDATE) \
 	$(wildcard tools/layout/hooks/*.tcl) \
 	$(KIT_UPDATE_DIR)/kit_update.sig
 ECO_INPUTS_ssc_slice :=

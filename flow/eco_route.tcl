@@ -8,6 +8,9 @@ set rc_tcl $::env(KIT_UPDATE)/setRC.tcl
 set rules $::env(KIT_UPDATE)/rcx_patterns.rules
 set withdrawn [split [string trim [read_file $::env(KIT_UPDATE)/withdrawn.txt]] \n]
 open_corners 4_groute $repair_corners
+if {[info exists hold_ideal_inputs] && $hold_ideal_inputs} {
+  set ::ssc_drivers 0
+}
 read_built_constraints
 source $rc_tcl
 set_dont_use [concat $dont_use_cells $withdrawn]

@@ -125,7 +125,7 @@ doc-images: doc/images/ssc_slice_placed.png doc/images/ssc_top_placed.png
 # the DEF and netlist that sign-off reads and streams the GDS. The top builds
 # its own clock structure around the slices, and its GDS takes in the
 # slice's for the eight instances.
-BACKEND_COMMON := flow/corners.tcl $(wildcard tools/layout/hooks/*.tcl)
+BACKEND_COMMON := flow/corners.tcl flow/edits.tcl $(wildcard tools/layout/hooks/*.tcl)
 CLOCK_TREE_SCRIPT_ssc_slice := flow/cts.tcl
 CLOCK_TREE_SCRIPT_ssc_top := flow/cts_top.tcl
 FINAL_INPUTS_ssc_top := $(SLICE_DIR)/final.gds

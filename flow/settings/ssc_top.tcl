@@ -135,6 +135,11 @@ set hold_margin 10.0
 set shift_hold_margin 8.0
 set shift_hold_pins */SI
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# On the extracted wires, functional ends keep the slice's 15 ps and scan
+# hops its 8 ps, with the input ports timed at an ideal edge.
+set routed_hold_margin 15.0
+set routed_shift_hold_margin 8.0
+set hold_ideal_inputs 1
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
