@@ -146,7 +146,8 @@ ci:
 	@bash tests/ci.sh
 
 # SIGN-OFF
-# Every level from RTL to GDS, each level's whole sign-off run (the slice
+# Every level from RTL to GDS, each level's whole sign-off run under the
+# release bars (the slice
 # first, since the top's needs it), the kit update ECO of each level on its
 # signed-off database with the ECO's own runs, then the project's own
 # checks of the routed design before and after the ECO and the hand-off
@@ -155,13 +156,13 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
 	$(MAKE) final-slice
-	signoff run signoff/ssc_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_slice.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) final-top
-	signoff run signoff/ssc_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_top.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-slice
-	signoff run signoff/ssc_slice_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_slice_eco.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-top
-	signoff run signoff/ssc_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_top_eco.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
 	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco
 	$(MAKE) handoff handoff-eco
