@@ -99,3 +99,28 @@ clock-report-eco:
 
 help::
 	@echo "  check-eco                 the routed design checks on the kit update ECO's final files"
+
+# CELL COUNTS
+# Routed cells by kind at both levels, before and after the ECO, with the
+# hold cells grouped by the paths that they pad. Like the routed design
+# checks, this target builds nothing and fails on a file that is missing.
+CELL_KINDS_DIR = $(BUILD)/cell_kinds
+CELL_KINDS_LEFS = $(foreach vt,L SL R,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeregfile_64x64.lef
+
+# $(call cell_kinds,NAME,FOLDER,LEVEL,MORE_LEFS)
+define cell_kinds
+	@python3 flow/cell_kinds.py $(2)/final.def --synth-counts $(BUILD)/$(3)/1_synth_counts.txt \
+		--synth-netlist $(BUILD)/$(3)/1_synth.v --hold-paths $(addprefix --lef ,$(CELL_KINDS_LEFS) $(4)) \
+		> $(CELL_KINDS_DIR)/$(1).txt; status=$$?; sed '/^ *cells  *chains/,$$d' $(CELL_KINDS_DIR)/$(1).txt; exit $$status
+endef
+
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(CELL_KINDS_DIR)
+	$(call cell_kinds,ssc_slice,$(SLICE_DIR),ssc_slice,)
+	$(call cell_kinds,ssc_top,$(TOP_DIR),ssc_top,$(SLICE_VIEW_LEF))
+	$(call cell_kinds,eco_ssc_slice,$(ECO_SLICE),ssc_slice,)
+	$(call cell_kinds,eco_ssc_top,$(ECO_TOP),ssc_top,$(ECO_SLICE)/views/ssc_slice.lef)
+
+help::
+	@echo "  cell-kinds                routed cells by kind and hold cells by path, both levels, before and after the ECO"
