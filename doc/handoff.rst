@@ -39,18 +39,22 @@ File                 Contents                                               Mode
 ``LEVEL_TT.lib``     timing model                                           func and shift arcs, TT
 ``LEVEL_FF.lib``     timing model                                           func and shift arcs, FF
 ``LEVEL_SS.spef``    extracted wires of the routed level                    SS
+``LEVEL_TT.spef``    extracted wires                                        TT
 ``LEVEL_FF.spef``    extracted wires                                        FF
 ``LEVEL_func.sdc``   the constraints of the functional mode, as read        func
 ``LEVEL_shift.sdc``  the constraints of scan shift, as read                 shift
 ``LEVEL_pins.csv``   pin order                                              none
-``MANIFEST.txt``     sha256 of every file, the sources and the commit       none
+``MANIFEST.txt``     sha256 and size of every file, the sources and the     none
+                     commit
 ==================== ====================================================== ==================================
 
 The GDS, netlist and DEF are copies of the final stage's files, which
 sign-off reads. ``sha256sum -c MANIFEST.txt`` in the set's folder checks
-the files against the manifest. The manifest also gives the sha256 of
-each source file and the commit of the scripts, with a note when the
-working tree held uncommitted changes.
+the files against the manifest. Each file's size in bytes is given on a
+comment row (``# Size ssc_top.v 3790853``), which ``sha256sum`` passes
+over. The manifest also gives the sha256 of each source file and the
+commit of the scripts, with a note when the working tree held
+uncommitted changes.
 
 How they are made
 -----------------
@@ -63,8 +67,8 @@ database:
   model. With several corners loaded, a model would carry the slow
   corner's clock-to-output at every corner. The SS session also writes
   the abstract and the pin order, ahead of extraction.
-- One session for each mode (func, shift) reads SS and FF together with
-  the SPEF of each, reads the level's SDC in that mode with the clock
+- One session for each mode (func, shift) reads SS, TT and FF together
+  with the SPEF of each, reads the level's SDC in that mode with the clock
   tree marked as built, and writes the constraints back with
   ``write_sdc``.
 
@@ -110,14 +114,78 @@ ignores ``scan_in`` with ``scan_en`` low.
 Parasitics
 ----------
 
-The kit's extraction rules hold a single RC model, so the SS and the FF
-SPEF carry the same resistance and capacitance. The corner shows only in
+The kit's extraction rules hold a single RC model, so the SPEF of every
+corner carries the same resistance and capacitance. The corner shows only in
 the Liberty that each SPEF is timed with. Each corner's session extracts
 the database again, and two extractions can differ in the last digit of
 a coupling value and in the splitting of a few nets, which changes the
-files' sha256 but not their timing. The TT session times its own
-extraction too, which is kept in the set's ``work`` folder and is not
-handed over, because sign-off times SS and FF.
+files' sha256 but not their timing. Every corner's SPEF is handed over, TT
+included, although sign-off times only SS and FF.
+
+Assumptions at the ports
+------------------------
+
+The views rest on the following conditions at the ports. An integrator
+who times the block otherwise should expect other figures.
+
+============================ =============================================================
+Item                         Assumption
+============================ =============================================================
+Input drive, timing models   ideal edges: the models are written without driving cells
+Input drive, SDC             ``BUFx4_ASAP7_75t_L`` (Y) on every input, named from the SS
+                             library
+Output load                  5 fF on every output, in the SDC and the models
+Input and output budgets     from the register nearest the mean clock arrival, named by
+                             ``-reference_pin`` (``elem_`` 425 ps, ``l2_`` 380 ps, ``apb_``
+                             5 ns, scan ports 20% of the period in func)
+Clock at the slice's pin     none set: the slice model's clock tree arcs carry its own
+                             insertion (143 to 195 ps at SS, 96 to 136 ps at FF over
+                             the input slew range), and the top's tree reaches the
+                             slices' pins 235 to 241 ps after ``clk`` at SS
+Clock at the top's pin       ideal edge at ``clk`` and ``pclk``; the tree is in the arcs
+Power                        VDD and VSS from the top's M9 straps at the 154 bump
+                             sites listed as power sources in the top's sign-off
+                             configuration (16 um pads, points every 2 um along the
+                             strap); each slice draws its own supply through its M6
+                             pins, and the top's IR figure gives each slice one node
+Staging macro                typical view only, used at every corner, with its cell
+                             delays derated by 10% (early 0.90, late 1.10) and its setup
+                             and hold checks grown by 10%
+============================ =============================================================
+
+Hold at the input ports was repaired at an ideal input edge, which is the
+earliest arrival that any driver gives, so the models hold their hold
+arcs with the integrator's own driver as well as with none. The sessions
+of each set, written on commit 1970b1b, read the following worst slack
+(ps), from their logs in ``work/LEVEL``, with hold at FF and setup at SS:
+
+========== ===================================== ========== ========= ========== =========
+Set        Session                               Slice      Slice     Top        Top
+                                                 setup      hold      setup      hold
+========== ===================================== ========== ========= ========== =========
+``frozen`` views, without driving cells          +122.7     +8.2      +89.1      +9.3
+``frozen`` func, with driving cells              +122.7     +8.2      +82.7      +9.3
+``frozen`` shift, with driving cells             +7,688.8   +8.2      +283.2     +9.3
+``eco``    views, without driving cells          +58.5      +8.2      +71.4      +9.6
+``eco``    func, with driving cells              +58.5      +8.2      +65.3      +9.6
+``eco``    shift, with driving cells             +7,693.4   +8.2      +256.5     +9.6
+========== ===================================== ========== ========= ========== =========
+
+Sets before and after the ECO
+-----------------------------
+
+Both sets have the same files, ports, pins, pin order, outline and
+abstract. The set ``eco`` differs in the following:
+
+- its netlist, DEF and GDS hold the kit update's replacements (no
+  two-input XOR or XNOR and no lowest-drive AO or OA cell) and the hold
+  cells and resized cells that the ECO added
+- its Liberty is timed, and its SPEF extracted, on the updated kit, with
+  10% more wire capacitance
+- its setup margins are smaller (slice +58.5 ps against +122.7 ps in the
+  views sessions, top +71.4 ps against +89.1 ps), while hold stays at
+  +8.2 ps in the slice and rises to +9.6 ps at the top
+- its manifest names the ECO's final databases (``6_final``) as sources
 
 Constraints
 -----------
@@ -156,10 +224,18 @@ Checks
   abstract gives the pin
 - each timing model is the level's only cell, and every clock pin has
   its clock tree arcs
+- the netlist's instances equal the DEF's components, less fill, decap
+  and taps
 - each SPEF names the level and holds nets
 - each SDC names only the level's ports, and only pins of the netlist's
   instances, and holds ``scan_en`` at 0 in func and at 1 in shift
+- each SDC is read by the timer on the level's netlist without an error
+  or a warning, with the SS cell Liberty of the kit that the sessions
+  read and, at the top, the slice's SS model of the same set
+- the log of each of the five sessions holds its setup and hold wns at
+  every corner that it times, and none of them is negative
 - the manifest names the commit and the sources, lists every file, and
-  each file still has its listed sha256
+  each file still has its listed size and sha256
 
-The check reads the set as it stands and builds nothing.
+The check reads the set as it stands, with the session logs in
+``work/LEVEL``, and builds nothing.

@@ -13,7 +13,7 @@ HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_SET)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 
 HANDOFF_SOURCE_FILES := $(HANDOFF_DB).odb final.v final.def final.gds
-HANDOFF_SPEF_CORNERS := SS FF
+HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_PHYSICAL_CORNER := SS
 HANDOFF_MODES := func shift
 HANDOFF_KIT_FILES := $(if $(HANDOFF_KIT),$(HANDOFF_KIT)/kit_update.sig $(HANDOFF_KIT)/withdrawn.txt)
@@ -37,7 +37,7 @@ $(HANDOFF_WORK)/$(1)/views.sig: $(HANDOFF_BLOCKS_$(1)) FORCE
 	done
 	$$(call signature,$(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)) $(HANDOFF_BLOCKS_$(1)) $(HANDOFF_SCRIPTS) $(HANDOFF_KIT_FILES) \
 		flow/settings/$(1).tcl constraints/$(1).sdc $(PORT_HELPER),\
-		level=$(1) set=$(HANDOFF_SET) source=$(2) kit=$(HANDOFF_KIT) corners=$(LAYOUT_CORNERS) $(TOOL_VERSIONS))
+		level=$(1) set=$(HANDOFF_SET) source=$(2) kit=$(HANDOFF_KIT) corners=$(LAYOUT_CORNERS) spef_corners=$(HANDOFF_SPEF_CORNERS) $(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/views.sig
 	@mkdir -p $$(@D)
@@ -113,5 +113,5 @@ help::
 	@echo "Hand-off:"
 	@echo "  handoff-slice, handoff-top  views of each routed level in $(HANDOFF_DIR)/LEVEL"
 	@echo "  handoff                   both levels; HANDOFF_SET, HANDOFF_SLICE_DIR and HANDOFF_TOP_DIR name the set and its sources"
-	@echo "  check-handoff             every view of both levels present and naming the same ports"
+	@echo "  check-handoff             every view of both levels present, consistent with the layout and read without error"
 	@echo "  handoff-eco, check-handoff-eco  the same for the set after the kit update ECO"

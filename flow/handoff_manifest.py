@@ -39,7 +39,8 @@ def main():
     ]
     for path in arguments.sources:
         lines.append(f"# Source {path} sha256 {sha256(path)}")
-    # sha256sum -c reads the rows below and passes over the comment lines
+    sizes = []
+    digests = []
     for path in sorted(arguments.files):
         if os.path.dirname(path) != folder:
             print(f"{path} lies outside {folder}", file=sys.stderr)
@@ -47,7 +48,10 @@ def main():
         if os.path.getsize(path) == 0:
             print(f"{path} is empty", file=sys.stderr)
             return 1
-        lines.append(f"{sha256(path)}  {os.path.basename(path)}")
+        sizes.append(f"# Size {os.path.basename(path)} {os.path.getsize(path)}")
+        digests.append(f"{sha256(path)}  {os.path.basename(path)}")
+    # sha256sum -c reads the digest rows and passes over the comment lines
+    lines += sizes + digests
     with open(arguments.out + ".new", "w") as sink:
         sink.write("\n".join(lines) + "\n")
     os.replace(arguments.out + ".new", arguments.out)

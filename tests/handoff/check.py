@@ -4,16 +4,24 @@ import fnmatch
 import hashlib
 import os
 import re
+import subprocess
 import sys
 
 CORNERS = ("SS", "FF", "TT")
-SPEF_CORNERS = ("SS", "FF")
+SPEF_CORNERS = ("SS", "TT", "FF")
 # The scan enable and the value that each mode holds it at
 MODES = {"func": "0", "shift": "1"}
 SCAN_ENABLE = "scan_en"
 PIN_HEADER = "port,direction,layer,edge,x_um,y_um"
 # Pin centres lie within this distance of their edge
 EDGE_REACH_UM = 1.0
+# Cells that the netlist leaves out and the DEF holds
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+# Hardened blocks of a level, timed on their own views of the same set
+BLOCKS = {"ssc_top": ["ssc_slice"]}
+SDC_READER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_sdc.tcl")
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SDC_READ_SECONDS = 600
 
 
 class CheckError(Exception):
@@ -260,13 +268,30 @@ def check_sdc(path, level, ports, instances, held):
 
 # DEF AND SPEF
 def read_def_pins(path, level):
+    """Signal pins with direction, and the components that are not fill, decap or taps."""
     pins = {}
+    components = set()
     design = None
     inside = False
+    listed = False
     with open(path) as source:
         for line in source:
             if line.startswith("DESIGN "):
                 design = line.split()[1]
+            elif line.startswith("COMPONENTS "):
+                listed = True
+                for line in source:
+                    if line.startswith("END COMPONENTS"):
+                        break
+                    words = line.split()
+                    if words[:1] == ["-"]:
+                        if len(words) < 3:
+                            raise CheckError(f"{path}: component not understood: {line.strip()}")
+                        if not words[2].startswith(PHYSICAL_ONLY):
+                            name = words[1].replace("\\", "")
+                            components.add(name)
+                else:
+                    raise CheckError(f"{path}: COMPONENTS does not end")
             elif line.startswith("PINS "):
                 inside = True
             elif line.startswith("END PINS"):
@@ -282,7 +307,9 @@ def read_def_pins(path, level):
         raise CheckError(f"{path}: design is {design}, expected {level}")
     if not inside:
         raise CheckError(f"{path}: no PINS section")
-    return pins
+    if not listed:
+        raise CheckError(f"{path}: no COMPONENTS section")
+    return pins, components
 
 
 def check_spef(path, level):
@@ -297,10 +324,124 @@ def check_spef(path, level):
     return [f"{path}: no net"]
 
 
+# SESSIONS
+SLACK = re.compile(r"^report: (.+) setup wns (\S+) hold wns (\S+)$")
+FIGURE = re.compile(r"^-?\d+(\.\d+)?$")
+
+
+def read_slack(path):
+    """Setup and hold wns by the words that lead each report line, and the lines not understood."""
+    found = {}
+    faults = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.startswith("report:") or " wns " not in line:
+                continue
+            match = SLACK.match(line.rstrip("\n"))
+            if not match or not FIGURE.match(match.group(2)) or not FIGURE.match(match.group(3)):
+                faults.append(f"{path}:{number}: slack line not understood: {line.strip()}")
+            elif match.group(1) in found:
+                faults.append(f"{path}:{number}: a second slack line for {match.group(1)}")
+            else:
+                found[match.group(1)] = {"setup": match.group(2), "hold": match.group(3)}
+    return found, faults
+
+
+def check_sessions(work):
+    sessions = []
+    for corner in CORNERS:
+        sessions.append((f"views_{corner}.log", {corner: f"{corner} views session (func without driving cells, {SCAN_ENABLE} free)"}))
+    for mode in MODES:
+        wanted = {f"{mode} {corner}": f"{mode} constraints session at {corner} (with driving cells)" for corner in SPEF_CORNERS}
+        sessions.append((f"constraints_{mode}.log", wanted))
+
+    faults = []
+    for name, wanted in sessions:
+        path = os.path.join(work, name)
+        if not os.path.isfile(path):
+            faults.append(f"{path} is missing")
+            continue
+        found, unread = read_slack(path)
+        faults += unread
+        for key, session in wanted.items():
+            if key not in found:
+                faults.append(f"{path}: no line 'report: {key} setup wns X hold wns Y'")
+                continue
+            # A slack just below zero is printed as -0.0
+            for check, figure in found[key].items():
+                if figure.startswith("-"):
+                    faults.append(f"{path}: {session} reads {check} wns {figure} ps")
+        for key in sorted(set(found) - set(wanted)):
+            faults.append(f"{path}: slack of {key} where {' and '.join(wanted)} was expected")
+    return faults
+
+
+# SDC ON THE NETLIST
+def read_kit(work):
+    """The updated kit that the sessions read, from their signature, or None for the installed kit."""
+    path = os.path.join(work, "views.sig")
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing, so the kit of the sessions is not known")
+    with open(path) as source:
+        kits = [line[len("kit="):].strip() for line in source if line.startswith("kit=")]
+    if len(kits) != 1:
+        raise CheckError(f"{path}: names {len(kits)} kits, expected one")
+    # make names the kit from the top of the repository
+    return os.path.join(REPOSITORY, kits[0]) if kits[0] else None
+
+
+def check_sdc_reads(set_folder, work, level):
+    """Each mode's SDC read on the netlist, in a timer session of its own, both modes at once."""
+    try:
+        kit = read_kit(work)
+    except (OSError, CheckError) as error:
+        return [str(error)]
+    environment = dict(os.environ, LEVEL=level, NETLIST=os.path.join(set_folder, level, f"{level}.v"))
+    environment["BLOCK_LIBS"] = " ".join(os.path.join(set_folder, block, f"{block}_SS.lib") for block in BLOCKS.get(level, []))
+    environment.pop("KIT_UPDATE", None)
+    if kit:
+        if not os.path.isdir(os.path.join(kit, "lib")):
+            return [f"no Liberty folder {os.path.join(kit, 'lib')} of the kit that {work}/views.sig names"]
+        environment["KIT_UPDATE"] = kit
+
+    command = [os.environ.get("TIMER", "sta"), "-no_init", "-no_splash", "-exit", "-threads", "1", SDC_READER]
+    sessions = {}
+    try:
+        for mode in MODES:
+            sdc = os.path.join(set_folder, level, f"{level}_{mode}.sdc")
+            sessions[sdc] = subprocess.Popen(command, env=dict(environment, SDC=sdc), text=True,
+                                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    except OSError as error:
+        for session in sessions.values():
+            session.kill()
+            session.wait()
+        return [f"the timer does not start: {error}"]
+
+    faults = []
+    for sdc, session in sessions.items():
+        try:
+            output, _ = session.communicate(timeout=SDC_READ_SECONDS)
+        except subprocess.TimeoutExpired:
+            session.kill()
+            session.communicate()
+            faults.append(f"{sdc}: not read on the netlist within {SDC_READ_SECONDS} s")
+            continue
+        lines = output.splitlines()
+        messages = [line for line in lines if line.startswith(("Error", "ERROR", "Warning"))]
+        for message in messages[:3]:
+            faults.append(f"{sdc} on the netlist: {message}")
+        if len(messages) > 3:
+            faults.append(f"{sdc} on the netlist: {len(messages) - 3} more messages")
+        if not messages and (session.returncode != 0 or not any(line.startswith("report: ") for line in lines)):
+            faults.append(f"{sdc} on the netlist: the timer ended with exit code {session.returncode} and no report")
+    return faults
+
+
 # MANIFEST
 def check_manifest(folder, names):
     path = os.path.join(folder, "MANIFEST.txt")
     listed = {}
+    sizes = {}
     commit = sources = 0
     with open(path) as source:
         for number, line in enumerate(source, 1):
@@ -308,6 +449,11 @@ def check_manifest(folder, names):
                 commit += 1
             elif line.startswith("# Source "):
                 sources += 1
+            elif line.startswith("# Size "):
+                match = re.match(r"^# Size (\S+) (\d+)$", line.rstrip("\n"))
+                if not match or match.group(1) in sizes:
+                    raise CheckError(f"{path}:{number}: size row not understood")
+                sizes[match.group(1)] = int(match.group(2))
             elif line.startswith("#"):
                 continue
             else:
@@ -321,10 +467,20 @@ def check_manifest(folder, names):
     wanted = set(names) - {"MANIFEST.txt"}
     if set(listed) != wanted:
         faults.append(f"{path}: lists {sorted(set(listed) - wanted)} too many, {sorted(wanted - set(listed))} missing")
+    unsized = sorted(set(listed) - set(sizes))
+    undigested = sorted(set(sizes) - set(listed))
+    if not sizes:
+        faults.append(f"{path}: gives no file sizes")
+    elif unsized:
+        faults.append(f"{path}: gives no size for {' '.join(unsized)}")
+    if undigested:
+        faults.append(f"{path}: gives the size of {' '.join(undigested)} without a digest")
     for name, digest in sorted(listed.items()):
         file = os.path.join(folder, name)
         if not os.path.exists(file):
             continue
+        if name in sizes and os.path.getsize(file) != sizes[name]:
+            faults.append(f"{path}: {name} is {os.path.getsize(file)} bytes, the manifest gives {sizes[name]}")
         actual = hashlib.sha256()
         with open(file, "rb") as source:
             for block in iter(lambda: source.read(1 << 20), b""):
@@ -352,8 +508,10 @@ def compare(left, right, left_name, right_name):
     return faults
 
 
-def check_level(folder, level):
+def check_level(set_folder, level):
     faults = []
+    folder = os.path.join(set_folder, level)
+    work = os.path.join(set_folder, "work", level)
     names = expected_files(level)
     if not os.path.isdir(folder):
         return [f"no folder {folder} (make handoff writes it)"]
@@ -381,7 +539,11 @@ def check_level(folder, level):
     faults += compare(ports, order, "netlist", "pin order")
     faults += check_pin_order(rows, lef_pins, size, path(f"{level}_pins.csv"))
 
-    faults += compare(ports, read_def_pins(path(f"{level}.def"), level), "netlist", "DEF")
+    def_pins, components = read_def_pins(path(f"{level}.def"), level)
+    faults += compare(ports, def_pins, "netlist", "DEF")
+    for unmatched, where, other in ((instances - components, "netlist", "DEF"), (components - instances, "DEF", "netlist")):
+        if unmatched:
+            faults.append(f"{count(len(unmatched), 'instance')} of the {where} not in the {other}: {' '.join(sorted(unmatched)[:8])}")
 
     for corner in CORNERS:
         lib = path(f"{level}_{corner}.lib")
@@ -401,9 +563,13 @@ def check_level(folder, level):
     for mode, held in MODES.items():
         faults += check_sdc(path(f"{level}_{mode}.sdc"), level, ports, instances, held)
 
+    faults += check_sdc_reads(set_folder, work, level)
     faults += check_manifest(folder, names)
+    faults += check_sessions(work)
     if not faults:
-        print(f"PASS handoff {level}: {len(names)} files, {len(ports)} ports in netlist, abstract, pin order, DEF and Liberty")
+        print(f"PASS handoff {level}: {len(names)} files, {len(ports)} ports in netlist, abstract, pin order, DEF and Liberty, "
+              f"{len(instances)} instances in netlist and DEF, "
+              f"{' and '.join(MODES)} SDC read on the netlist, sessions with and without driving cells read no negative slack")
     return faults
 
 
@@ -416,7 +582,7 @@ def main():
     failed = False
     for level in arguments.levels:
         try:
-            faults = check_level(os.path.join(arguments.set_folder, level), level)
+            faults = check_level(arguments.set_folder, level)
         except (OSError, UnicodeDecodeError, CheckError) as error:
             faults = [str(error)]
         for fault in faults:
