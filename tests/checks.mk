@@ -124,3 +124,29 @@ cell-kinds:
 
 help::
 	@echo "  cell-kinds                routed cells by kind and hold cells by path, both levels, before and after the ECO"
+
+# HOLD ENDS
+# The worst hold ends of the routed top at FF by class, before and after
+# the ECO, with the constraints' driving cells and at an ideal input edge.
+HOLD_ENDS_DIR = $(BUILD)/hold_ends
+HOLD_ENDS ?= 20
+
+# $(call hold_ends,NAME,FOLDER,DATABASE,DRIVERS,KIT)
+define hold_ends
+	@mkdir -p $(HOLD_ENDS_DIR)
+	@$(call layout_env,ssc_top) RESULTS=$(CURDIR)/$(2) HOLD_DB=$(3) HOLD_DRIVERS=$(4) HOLD_ENDS=$(HOLD_ENDS) \
+		$(if $(5),KIT_UPDATE=$(CURDIR)/$(5)) REPORT=$(CURDIR)/$(HOLD_ENDS_DIR)/$(1).txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/hold_ends.tcl > $(HOLD_ENDS_DIR)/$(1).log 2>&1 \
+		|| { tail -n 20 $(HOLD_ENDS_DIR)/$(1).log; exit 1; }
+	@cat $(HOLD_ENDS_DIR)/$(1).txt
+endef
+
+.PHONY: hold-ends
+hold-ends:
+	$(call hold_ends,ssc_top,$(TOP_DIR),11_final,1,)
+	$(call hold_ends,ssc_top_ideal,$(TOP_DIR),11_final,0,)
+	$(call hold_ends,eco_ssc_top,$(ECO_TOP),6_final,1,$(KIT_UPDATE_DIR))
+	$(call hold_ends,eco_ssc_top_ideal,$(ECO_TOP),6_final,0,$(KIT_UPDATE_DIR))
+
+help::
+	@echo "  hold-ends                 the routed top's worst hold ends at FF by class, before and after the ECO"
