@@ -27,30 +27,30 @@ ssc_slice_eco,timed_endpoints,27556
 ssc_slice_eco,utilization_spec_pct,53.7928
 ssc_slice_eco,wire_length_um,178272
 ssc_top,bench_elements_per_cycle,8
-ssc_top,cell_area_um2,4254.79
+ssc_top,cell_area_um2,4258.7
 ssc_top,core_area_um2,139195
 ssc_top,die_area_um2,140907
 ssc_top,excepted_endpoints,324
 ssc_top,exceptions,8
-ssc_top,hold_slack_ns,0.00487
+ssc_top,hold_slack_ns,0.008819
 ssc_top,max_delays_ns,0.943
 ssc_top,period_ns,0.943
-ssc_top,power_mw,379.288
-ssc_top,setup_slack_ns,0.091153
+ssc_top,power_mw,379.286
+ssc_top,setup_slack_ns,0.091279
 ssc_top,synth_cells,15205
 ssc_top,timed_endpoints,28666
-ssc_top,wire_length_um,539469
+ssc_top,wire_length_um,539569
 ssc_top_eco,bench_elements_per_cycle,8
-ssc_top_eco,cell_area_um2,4392.68
+ssc_top_eco,cell_area_um2,4397.15
 ssc_top_eco,core_area_um2,139195
 ssc_top_eco,die_area_um2,140907
 ssc_top_eco,excepted_endpoints,324
 ssc_top_eco,exceptions,8
-ssc_top_eco,hold_slack_ns,0.006622
+ssc_top_eco,hold_slack_ns,0.008495
 ssc_top_eco,max_delays_ns,0.943
 ssc_top_eco,period_ns,0.943
-ssc_top_eco,power_mw,381.983
-ssc_top_eco,setup_slack_ns,0.06951
+ssc_top_eco,power_mw,381.982
+ssc_top_eco,setup_slack_ns,0.070054
 ssc_top_eco,synth_cells,15453
 ssc_top_eco,timed_endpoints,28666
-ssc_top_eco,wire_length_um,542125
+ssc_top_eco,wire_length_um,542185
