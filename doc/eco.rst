@@ -72,7 +72,8 @@ Database                 Step
                          step stops under the level's setup floor
 ``5_droute``             detailed route of those nets around the kept wires
 ``5_hold``               hold repaired on the extracted wires to 8 ps at every
-                         end, and the changed nets routed again
+                         end (at the top with the input ports at an ideal
+                         edge), and the changed nets routed again
 ``6_final``              fill, supply connections, DEF, netlist and GDS, and
                          the SPEF extracted with the raised rules
 ======================== ======================================================
