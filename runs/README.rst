@@ -1,11 +1,16 @@
 Runs
 ====
 
-Each run that decided something has a record below. Layout figures are at
-the slow corner (SS) with ideal clocks and 5% derates, in the layout mode
-of the constraints, before clock trees and hold repair. Areas are
-standard-cell area without fill or taps. No level has been routed, so
-there is no DRC count yet; overflow is from trial global routes.
+Each run that decided something has a record below. Setup figures are at
+the slow corner (SS) and hold figures at the corner named, with 5%
+derates. Placement rows (7_dplace and earlier) are in the layout mode of
+the constraints with ideal clocks, before the clock tree and hold repair;
+later rows have propagated clocks, and the sign-off rows are sign-off's
+own figures on extracted wires. Areas are standard-cell area without
+fill or taps. Overflow is from the global routes. DRC counts are the
+sign-off deck's, which at either level runs on a sample of 10 um windows:
+36 of the slice's 143 windows (run r14) and 287 of the top's 1,431 (run
+r13), the deck's default draw.
 
 === ============================== ========== ========= ========= ========= ============ ====== ============
 Run Level and change               Stage      WNS (ps)  TNS (ps)  Hold (ps) Overflow     DRC    Cell area
@@ -45,6 +50,16 @@ r15 top ECO, routed                6_final    +66.3     0         +8.5 (FF) none
 r15 top ECO, recorded sign-off     final      +69.5     0         +6.6 (FF) --           0      4,393 um2
 r15 whole design after the ECO     final      +58.5     0         +8.2 (FF) --           --     261,398 cells
 r16 make signoff, four levels      final      as r11-15 0         as r11-15 --           0      --
+r17 four levels, release bars      final      as r11-15 0         as r11-15 --           0      --
+r18 top, routed hold repair        10_droute  +89.7     0         +9.3 (FF) none         0      29,900 cells
+r18 top, recorded sign-off         final      +91.3     0         +8.8 (FF) --           --     4,259 um2
+r18 top ECO, routed                6_final    +71.4     0         +9.6 (FF) none         0      30,852 cells
+r18 top ECO, recorded sign-off     final      +70.1     0         +8.5 (FF) --           --     4,397 um2
+r18 whole design, flat (func SS)   final      +76.5     0         +8.2 (FF) --           --     238,932 cells
+r20 slice, release run             final      +134.8    0         +7.8 (FF) --           0      4,232 um2
+r20 top, release run               final      +91.3     0         +8.8 (FF) --           0      4,259 um2
+r20 slice ECO, release run         final      +71.5     0         +7.8 (FF) --           0      4,305 um2
+r20 top ECO, release run           final      +70.1     0         +8.5 (FF) --           0      4,397 um2
 === ============================== ========== ========= ========= ========= ============ ====== ============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
@@ -60,7 +75,8 @@ adjusted capacity (a) on 238 gcell edges, none short of real tracks, and
 its DRC count is 0 in the 287 windows sampled. Runs r14 and r15 are the
 kit update ECO on commit b07919a; their figures are at +10% wire
 capacitance on the updated kit, and their global-route rows are the
-ECO's own routes of the nets it touched.
+ECO's own routes of the nets it touched. From r18 the top's routed rows
+time the input ports at an ideal edge, as its routed hold repair does.
 
 r01: slice outline
 ------------------
@@ -536,3 +552,221 @@ the ECO, both hand-off sets and their checks, the four-state check and
 the reset runs. The lock check was not applicable in that checkout, which
 has no shared lock folder beside it; it passes in the recorded runs.
 
+r17: locked outline and release bars
+------------------------------------
+
+The locked limits now carry the frozen outline as a goal on
+``die_area_um2``: at most 12,400 um2 for the slice and 140,910 um2 for
+the top, which the ECO configurations include too. With the lock copied
+again, ``signoff lock`` passes (0 of 2 locked files changed). A run of
+``--only lock,goals`` alone measures no die area, so the goal check then
+fails for want of the figure. With the checks that measure the goals'
+figures added (``--only lock,goals,bench,placement``) the slice and the
+top end SIGNOFF PARTIAL with lock and goals passed:
+
+::
+
+   ssc_slice: die_area_um2 12,397.8 (at most 12,400), bench_elements_per_cycle 1
+   ssc_top:   die_area_um2 140,906.7 (at most 140,910), bench_elements_per_cycle 8
+
+The ECO configurations also bound setup, hold and latency, which come
+from the slack and clock checks, so their goals were judged in the
+whole runs of r20, which pass them. The row ``lock_cells`` left signoff/pending, which is
+now empty, since the locked cell figure is a ceiling and names no miss.
+
+The release bars were then tried on the build of commit a943c68, one
+whole run at a time. ``signoff run --release`` on the slice ended
+SIGNOFF PASS with 29 checks passed in 7 min 36 s, and on the top SIGNOFF
+PASS with 30 passed in 23 min. Beyond an empty pending list, the bars
+changed nothing that these levels use (no extra bench, no fault with
+``release``), so no class failed and no record of a fix follows from
+them. The top's hold of +4.9 ps was still the smallest margin, which r18
+takes up.
+
+r18: the top's hold on extracted wires
+--------------------------------------
+
+The top's tightest hold ends were its ``elem_data`` inputs into
+``u_input``. The global route had repaired them to the top's 10 ps margin,
+but at FF it read those paths up to 28 ps longer than extraction does
+(33.7 ps against 5.5 ps on ``elem_data[185]``), so sign-off found 4.9 ps.
+The hand-off views, timed without driving cells, found -2.9 ps on the
+same ends, because the constraints' ``BUFx4`` driver adds about 12 ps to
+an input's arrival. The worst twenty hold ends at FF of the routed r13
+top, timed on its extracted wires in the layout mode with driving cells,
+were 13 input ports (``elem_data`` into ``u_input``) and 7 scan hops;
+there was no path into or out of a slice and no top register to top
+register among them.
+
+The top's routed stage now extracts its wires after detailed routing,
+repairs hold to the slice's margins (15 ps on functional ends, 8 ps on
+scan hops, which the slice's flow keeps), with the input ports timed at
+an ideal edge, and routes the touched nets again (commit 1970b1b). The
+ECO's routed hold round times the inputs the same way. The repair added
+73 cells and routed 233 nets again, with no router violation and no loss
+of setup.
+
+::
+
+   report: FF setup wns 257.8 tns 0.0 hold wns -4.7 tns -9.1
+   report: 233 nets to route again after hold repair
+   report: router violations 0 after hold repair
+   report: FF setup wns 257.8 tns 0.0 hold wns 9.3 tns 0.0
+
+``make hold-ends`` then gives the worst twenty hold ends at FF, before
+and after the ECO, with and without driving cells:
+
+=============================== ========== ========== ============ ==========
+Database                        Worst      Scan hops  Input ports  Other
+=============================== ========== ========== ============ ==========
+top r13, driving cells          +5.5 ps    7          13           0
+top, driving cells              +9.3 ps    20         0            0
+top, ideal inputs               +9.3 ps    20         0            0
+top ECO, driving cells          +9.6 ps    19         1            0
+top ECO, ideal inputs           +9.6 ps    17         3            0
+=============================== ========== ========== ============ ==========
+
+The scan hops keep the slice's 8 ps shift margin and are not padded
+further: each ps there costs about a delay cell on each of some 150 hops
+for a margin that only scan shift at 10 ns uses.
+
+=============================== ================= =================
+Figure                          Before (r13, r15) After (r18)
+=============================== ================= =================
+Sign-off setup SS, top          +91.2 ps          +91.3 ps
+Sign-off hold FF, top           +4.9 ps           +8.8 ps
+Sign-off setup SS, top ECO      +69.5 ps          +70.1 ps
+Sign-off hold FF, top ECO       +6.6 ps           +8.5 ps
+Hand-off views FF hold, top     -2.9 ps           +9.3 ps
+Hand-off views FF hold, ECO     0.0 ps            +9.6 ps
+Cells, top                      29,827            29,900
+Cells, top ECO                  30,774            30,852
+Flat setup SS / hold FF         +76.6 / +8.2 ps   +76.5 / +8.2 ps
+Clock insertion, skew (flat)    419.3, 34.2 ps    420.4, 34.7 ps
+SLVT share, top                 1.83%             1.82%
+=============================== ================= =================
+
+The project's own checks on the rebuilt design (commit 2d1bca4) pass:
+flat setup +76.5 ps and hold +8.2 ps before the ECO, clock insertion
+420.4 ps and skew 34.7 ps, SLVT 1.82% at the top, the top's floorplan
+check; after the ECO (``make check-eco``) flat setup +58.5 ps and hold
++8.2 ps, insertion 433.3 ps and skew 35.0 ps, SLVT 1.80% overall, both
+floorplan checks (utilization 53.79%) and the scan shift of all 36
+chains (261,548 cells).
+
+The sign-off figures come from the recorded runs of the placement,
+routing, power, slack, constrained and exceptions checks with
+``--record`` on commit bfd643b; the whole runs are r20. The top's worst
+sign-off hold end is now a scan hop (``u_network.row_payload_q[771]``,
+SI), at +8.8 ps against the slice's +7.8 ps. The r13 row of the table
+above is from the layout tool on the r13 database, which read that end
+0.6 ps above sign-off; the ECO database of r15 was replaced before its
+hold ends were classed.
+
+r19: routed cells by kind
+-------------------------
+
+``make cell-kinds`` sorts every instance of the final DEFs (commit
+1970b1b) by kind:
+
+============================= ========== ========== ========== ==========
+Kind                          Slice      Top        Slice ECO  Top ECO
+============================= ========== ========== ========== ==========
+Logic from synthesis          21,122     14,592     21,122     14,592
+Logic remapped by repair      476        626        476        626
+ECO split cells               --         --         2,275      315
+Tie copies                    --         24         --         24
+Clock tree buffers            316        240        316        240
+Port buffers                  465        3,556      465        3,556
+Scan enable buffers           270        233        270        233
+Scan repeaters                --         201        --         201
+Long-wire repeaters           --         9          --         9
+Timing repair buffers         927        3,691      928        3,697
+Hold cells                    2,553      6,728      2,976      7,359
+Standard cells                26,129     29,900     28,828     30,852
+Taps and end caps             1,052      3,812      1,052      3,812
+Fill and decap                33,187     102,910    34,889     103,107
+With physical-only cells      60,368     136,622    64,769     137,771
+============================= ========== ========== ========== ==========
+
+The standard-cell rows exclude the macros (9 a slice) and the slices (8
+at the top). The top synthesizes to 15,205 cells; the flow adds 15,308
+and takes out 613. Of the additions, hold cells are 6,728 (22.5% of the
+routed top), the 2,608 L2 port buffers and the other port buffers 3,556,
+and repair buffers 3,691, most of them placed at timing-driven global
+placement. The slice lands on its estimate (26,129 against 26,000).
+
+The hold cells at the top follow these paths (chains of hold cells
+traced to the flops and ports at their ends):
+
+=========================================================== ======== ========
+Path                                                        Cells    Chains
+=========================================================== ======== ========
+Scan hops in ``u_input``, between its two clock-gated groups 2,772    1,288
+Input ports ``elem_data``, ``elem_addr``, ``elem_be``,      2,209    --
+``elem_index``, ``elem_lane_valid`` into ``u_input``
+Top register to top register (mostly gated ``u_input`` and  1,173    --
+``u_dispatch`` into ungated ``u_network``)
+Other scan hops                                             545      --
+Out of slices, to output ports                              29       --
+=========================================================== ======== ========
+
+In the slice, 1,714 of the 2,553 hold cells pad scan hops across clock
+gates. Two layout changes would remove most of them, neither tried: the
+chains are stitched by clock port and location, so a chain alternates
+between the interleaved flops of ``g_entry[0]`` and ``g_entry[1]`` (and,
+in the slice, between gated groups), whose clocks differ by a gate's
+delay; stitching by clock gate first would leave a few crossings a chain
+(about 2,700 cells at the top and 1,700 a slice). The input ports'
+cells follow from budgets measured at the mean clock arrival while
+``u_input``'s entries are clocked later through their delay buffers;
+clocking those entries earlier would trade them against hold into
+``u_network`` and setup on the port paths.
+
+Scan costs that stay, as the RTL is frozen for this release:
+
+- During shift the staging macros' clock gates are held open by
+  ``scan_en`` (their enables follow the shifting data), so each of the
+  144 gated macro clock pins toggles every shift cycle. From the macro's
+  Liberty (1.345 pJ an edge on ``rclk`` and ``wclk``) that is an estimate
+  of 38.7 mW at 10 ns and TT, plus 0.2 mW of clock net and gate power,
+  about 39 mW for the 72 macros. Sign-off does not time or power the
+  shift mode's macros, so this figure is our estimate only.
+- The layout run takes the setup checks off the scan ports, so the top's
+  scan nets are buffered by the flow's own scan repeaters: 201
+  ``BUFx8`` repeaters on 66 scan port nets, 1 to 6 a net.
+
+r20: release runs at all four levels
+------------------------------------
+
+With the top's records renewed (r18), ``signoff run --release -j 8`` ran
+on a clean checkout of commit 2d1bca4 beside the shared lock folder, one
+whole run at a time, on the build of r18. Each ended SIGNOFF PASS, with
+the lock judged and every record check within 2% of runs/signoff.csv:
+
+=================== ========= ========== ========== ========== ============
+Configuration       Checks    Setup SS   Hold FF    IR drop    Time
+=================== ========= ========== ========== ========== ============
+``ssc_slice``       29        +134.8 ps  +7.8 ps    0.45%      8 min 37 s
+``ssc_top``         30        +91.3 ps   +8.8 ps    1.81%      34 min 50 s
+``ssc_slice_eco``   30        +71.5 ps   +7.8 ps    0.45%      8 min 14 s
+``ssc_top_eco``     31        +70.1 ps   +8.5 ps    1.82%      34 min 21 s
+=================== ========= ========== ========== ========== ============
+
+::
+
+   SIGNOFF PASS ssc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ssc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ssc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO configurations' goals (setup and hold at least 0, clock latency
+at most 600 ps, the slice's utilization band and both die areas) pass.
+The deck ran on 36 of the slice's 143 windows and 287 of the top's
+1,431, with no judged marker. The slowest checks at the top are the
+mutants and the deck (about 34 minutes each, side by side); the two top
+runs took longer than r13's 20 minutes because other jobs shared the
+machine. Excerpts are in signoff/reports (``*_r20.txt``). Checks not
+applicable: ``frozen`` before the ECO, ``antenna`` (the kit has no
+antenna rules), ``rebuilt`` (no committed view), ``levels`` in the
+slice (no hardened block) and ``faults`` (no project fault).
