@@ -1,0 +1,145 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as integration receives it: the kit update
+ECO's design at both levels, ``ssc_slice`` and ``ssc_top``, with the
+views from before the ECO kept for comparison. It is the commit tagged
+``release-1.0``, which a clean checkout rebuilds with ``make signoff``.
+Run records are named by their number in the runs table (runs/).
+
+The design
+----------
+
+Maulstick-SSC is the scatter-store coalescer of one core. It takes
+indexed vector stores from the vector unit, up to eight elements a
+cycle, sorts them by L2 bank channel through a three-stage network,
+merges the elements that fall in one 64-byte line, and writes each staged
+line to its bank as two masked 256-bit beats. The top level holds the
+input registers, the network, the credit counters, the APB slave and the
+flush logic, and eight copies of the hardened partition ``ssc_slice``,
+one for each channel. Each slice holds 64 staging lines in nine
+``fakeregfile_64x64`` macros, a 64-entry line-address CAM in flops, the
+merge stage and the drain engine. The design is built on ASAP7 at 943 ps
+at the slow corner.
+
+Targets and measured figures
+----------------------------
+
+Figures are sign-off's, on the ECO'd design unless the row says
+otherwise. Figures that rest on the staging macro's typical-only view
+are estimates.
+
+================================= ========================== ====================================== ======
+Target                            Limit                      Measured                               Run
+================================= ========================== ====================================== ======
+Core clock at SS, 0.63 V, 100 C   943 ps                     setup +71.5 ps slice, +70.1 ps top,    r14,
+                                                             +58.5 ps flat                          r18
+Hold at FF                        8 ps uncertainty           +7.8 ps slice, +8.5 ps top, +8.2 ps    r14,
+                                                             flat                                   r18
+APB clock                         10 ns, asynchronous        every crossing listed and checked      r20
+Scan shift                        10 ns, full scan           36 chains, 53,117 scan flops, shift    r20
+                                                             simulation of every chain passes
+Port budgets                      425 ps ``elem_``,          sign-off's sdc and slack checks pass   r20
+                                  380 ps ``l2_``,
+                                  5 ns ``apb_``
+Clock insertion                   600 ps                     433.3 ps flat                          r18
+Skew across partitions            100 ps                     35.0 ps flat                           r18
+Latency to the staging write      8 cycles                   7 edges first wave, 8 second wave      r09
+CAM search and allocation         one cycle                  in one cycle                           r08
+Throughput                        8 elements a cycle         8.000, also at 48 lines                r09
+SLVT share                        28% of cells               1.80% overall                          r18
+Slice utilization                 53% (52 to 54%)            53.79%                                 r14
+Channels between partitions       12 um                      6.372 um                               r13
+Static IR drop                    3% a rail (2.2% top,       0.45% slice, 1.82% top                 r14,
+                                  0.8% slice in the limits)                                         r15
+DRC and LVS                       no marker beyond a stock   clean at both levels in the windows    r20
+                                  block's                    sampled
+Withdrawn cells after the ECO     none                       none at either level                   r14,
+                                                                                                    r15
+================================= ========================== ====================================== ======
+
+The same targets were met before the ECO: setup +134.8 ps slice and
++91.3 ps top, hold +7.8 ps and +8.8 ps (r11, r18).
+
+The kit update ECO
+------------------
+
+The kit withdraws every two-input XOR and XNOR cell and the lowest drive
+of each AO and OA family, and raises the capacitance of every signal
+layer by 10%. The ECO replaces each withdrawn instance in place on the
+signed-off database (the Kit update ECO note):
+
+- AO and OA cells of drive x1 with a whole drive or a wider family with
+  tied inputs
+- XOR2 with AOI21xp5 and NOR2xp33, XNOR2 with OAI21xp5 and NAND2xp33
+- AO33, OA33, OA211, OA21 and OA22 with their AOI or OAI form and an INVx2
+
+It replaced 7,373 instances in each slice and 4,355 at the top, then
+repaired timing on the raised wire values and routed the changed nets
+again. The margins it took:
+
+==================== ================= ================= =========
+Figure               Before the ECO    After the ECO     Runs
+==================== ================= ================= =========
+Setup, slice         +134.8 ps         +71.5 ps          r11, r14
+Setup, top           +91.3 ps          +70.1 ps          r18
+Setup, flat          +76.5 ps          +58.5 ps          r18
+Hold, slice          +7.8 ps           +7.8 ps           r11, r14
+Hold, top            +8.8 ps           +8.5 ps           r18
+Cells, slice         26,129            28,828            r19
+Cells, top           29,900            30,852            r19
+Slice utilization    53.18%            53.79%            r08, r14
+IR drop, top         1.81%             1.82%             r13, r15
+==================== ================= ================= =========
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-eco`` write the sets ``frozen`` and
+``eco`` of both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the
+netlist, the SDC of each mode and the pin order, with a manifest of each
+file's size and sha256. The Hand-off views note gives what each view is,
+the assumptions at the ports and the differences between the sets.
+
+Weaknesses and open items
+-------------------------
+
+Nothing is open in signoff/pending. These weaknesses stay:
+
+- During scan shift the staging macros' clock gates are held open, with
+  enables that follow the shifting data, which costs an estimated 39 mW
+  at 10 ns (r19).
+- The layout run takes the setup checks off the scan ports, so the top's
+  scan nets carry 201 repeaters placed by the flow (r19).
+- Hold cells are 22.5% of the top's cells, most of them on scan hops
+  between clock-gated groups and on the ``elem_`` input paths (r19).
+- The ECO places fractional drives, which the flow bars elsewhere, and
+  routes about 80% of the slice's nets again. Its frozen check starts
+  from the signed-off DEF less the withdrawn instances, and its
+  synthesized netlist is the frozen one with the same replacements.
+- The top's IR report gives each slice one node, at its middle.
+- The hand-off models carry the constraints' derates in their arcs and
+  drop path exceptions with ``-to`` or ``-through`` points, and every
+  corner's SPEF carries the same RC.
+- The staging macro has a typical view only, so every figure that rests
+  on it is an estimate.
+
+Sign-off checks that were not applicable
+----------------------------------------
+
+================ ====================================== ============================================
+Check            Configurations                         Reason
+================ ====================================== ============================================
+``frozen``       ``ssc_slice``, ``ssc_top``             nothing is frozen before the ECO; the ECO
+                                                        configurations freeze ports, pins, pin order
+                                                        and outline
+``antenna``      all four                               the kit has no antenna rules
+``rebuilt``      all four                               no view is committed to the repository
+``levels``       ``ssc_slice``, ``ssc_slice_eco``       the slice holds no hardened block
+``faults``       all four                               the project lists no fault of its own
+``lock``         a checkout without the shared lock     nothing to compare; it passes in the
+                 folder beside it                       recorded runs
+================ ====================================== ============================================

@@ -14,13 +14,12 @@ top level `ssc_top` and eight copies of the hardened partition
 The placed slice: the staging macros stand along the write-port edge
 (south), the ingress edge faces the spine (north).
 
-**Status: signed off.** `make signoff` on a clean checkout of commit
-31ec953 (run r16, 98 minutes) ended SIGNOFF PASS for `ssc_slice`,
-`ssc_top`, `ssc_slice_eco` and `ssc_top_eco`, and every own check it
-runs passed. Both levels are routed to GDS, and each passes its
-recorded whole sign-off run before the kit update ECO (SIGNOFF PASS:
-slice r11, top r13) and after it (slice r14, top r15), with the
-project's own checks passing on both sets.
+**Status: signed off under the release bars.** All four sign-off
+configurations, `ssc_slice`, `ssc_top`, `ssc_slice_eco` and
+`ssc_top_eco`, ended SIGNOFF PASS under `signoff run --release` on
+commit 2d1bca4 (run r20), with the lock judged and nothing in
+signoff/pending, and the project's own checks pass on the same build.
+The release notes are in doc/release_notes.rst.
 
 ## Targets and results
 
