@@ -6,8 +6,11 @@ Release 1.0
 
 Release 1.0 is the block as integration receives it: the kit update
 ECO's design at both levels, ``ssc_slice`` and ``ssc_top``, with the
-views from before the ECO kept for comparison. It is the commit tagged
-``release-1.0``, which a clean checkout rebuilds with ``make signoff``.
+views from before the ECO kept for comparison. It is commit 1d9b186,
+tagged ``release-1.0``. ``make signoff`` on a clean clone of that commit
+(run r21, 104 minutes) rebuilt both levels and both ECOs, ended SIGNOFF
+PASS under the release bars at all four configurations and passed every
+own check and both hand-off sets, with every recorded figure reproduced.
 Run records are named by their number in the runs table (runs/).
 
 The design
@@ -126,6 +129,9 @@ Nothing is open in signoff/pending. These weaknesses stay:
   corner's SPEF carries the same RC.
 - The staging macro has a typical view only, so every figure that rests
   on it is an estimate.
+- The top's mutant check passes with survivors in a node of slice 2's
+  free-pair tree, the configuration receiver's acknowledge term and the
+  flush marker's wave wait, which change no output at the ports (r12).
 
 Sign-off checks that were not applicable
 ----------------------------------------

@@ -14,12 +14,14 @@ top level `ssc_top` and eight copies of the hardened partition
 The placed slice: the staging macros stand along the write-port edge
 (south), the ingress edge faces the spine (north).
 
-**Status: signed off under the release bars.** All four sign-off
-configurations, `ssc_slice`, `ssc_top`, `ssc_slice_eco` and
-`ssc_top_eco`, ended SIGNOFF PASS under `signoff run --release` on
-commit 2d1bca4 (run r20), with the lock judged and nothing in
-signoff/pending, and the project's own checks pass on the same build.
-The release notes are in doc/release_notes.rst.
+**Status: Release 1.0**, commit 1d9b186 (tag `release-1.0`). `make
+signoff` on a clean clone of that commit, made beside the working
+checkout so that the lock was judged (run r21, 104 minutes, 8 threads),
+ended SIGNOFF PASS under `signoff run --release` for `ssc_slice`,
+`ssc_top`, `ssc_slice_eco` and `ssc_top_eco`, with every own check and
+both hand-off sets passing and every recorded figure reproduced. The
+release notes are in doc/release_notes.rst. The figures below come from
+the layout of commit 2d1bca4, which the release rebuilds exactly.
 
 ## Targets and results
 
@@ -148,14 +150,15 @@ of the L2 buffers, a layout change.
 The test command is `make ci`. It runs sign-off's lock, design, bench,
 mutant and coverage checks of both levels, the slice's flow through detailed placement
 with its constraint, equivalence and floorplan checks, and the early
-sign-off run of both levels. It took 15 to 17 minutes on 15 cores (commits c4b100f and 31ec953); the
-top's mutants are the longest step (18 minutes) and the other groups run
-beside them.
+sign-off run of both levels. It took 17 minutes 9 seconds on 15 cores
+on commit 1d9b186, beside the release run; the top's mutants are the
+longest step (17 minutes) and the other groups run beside them.
 
-`make signoff` ran as one command on a clean checkout of commit 31ec953
-(run r16) in 98 minutes on 15 cores, with a CI run beside it for part of
-the time. Its lock check had no shared lock folder beside that checkout
-and was not applicable there; it passes in the recorded runs.
+`make signoff` ran as one command on a clean clone of commit 1d9b186
+(run r21) in 104 minutes on 15 cores with `THREADS=8` and
+`SIGNOFF_JOBS=8`, with CI beside it for its first 17 minutes. The clone
+sat beside the working checkout, so its lock check was judged and
+passed.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
