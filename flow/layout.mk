@@ -29,7 +29,7 @@ $(BUILD)/$(1)/$(2).sig: $(filter $(BUILD)/%,$(4)) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	@echo "$(2) of $(1)"
 	@$$(call layout_run,$(1),$(3),$(BUILD)/$(1)/$(2).log)
-	@grep -h "^report:\|^chain\|^scan" $(BUILD)/$(1)/$(2).log || true
+	@grep -h "^report:\|^chain\|^crossings\|^scan" $(BUILD)/$(1)/$(2).log || true
 endef
 
 $(eval $(call layout_stage,ssc_slice,2_floorplan,flow/floorplan_slice.tcl,$(SLICE_DIR)/1_synth.v))

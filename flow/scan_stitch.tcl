@@ -10,6 +10,16 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Place in the frame of the scan port edge: the edge faces north, so that
+# stripes run away from it and each chain starts and ends beside it.
+proc scan_place {object} {
+  lassign [center $object] x y
+  if {$::scan_port_edge eq "left"} {
+    return [list $y [expr {-$x}]]
+  }
+  return [list $x $y]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -50,37 +60,90 @@ proc clock_root {inst} {
   return {}
 }
 
-# Serpentine order of a stripe: south along its west half in bands, then
-# north along its east half, so that a chain starts and ends at the ingress edge.
-proc serpentine {flops band start_north} {
-  set xs [lsort -integer [lmap f $flops {lindex [center $f] 0}]]
+# Serpentine order of a stripe's points {x y item}: south along its west
+# half in bands, then north along its east half, so that a chain starts and
+# ends at the ingress edge.
+proc serpentine {points band start_north} {
+  set xs [lsort -integer [lmap p $points {lindex $p 0}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set west {}
   set east {}
-  foreach flop $flops {
-    if {[lindex [center $flop] 0] < $middle} {
-      lappend west $flop
+  foreach point $points {
+    if {[lindex $point 0] < $middle} {
+      lappend west $point
     } else {
-      lappend east $flop
+      lappend east $point
     }
   }
   set order {}
   foreach half [list $west $east] going_south [list $start_north [expr {!$start_north}]] {
     set keyed {}
-    foreach flop $half {
-      lassign [center $flop] x y
+    foreach point $half {
+      lassign $point x y item
       set row [expr {$y / $band}]
       if {$going_south} {
         set row [expr {-$row}]
       }
       set x_key [expr {($row % 2) ? -$x : $x}]
-      lappend keyed [list $row $x_key $flop]
+      lappend keyed [list $row $x_key $item]
     }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $item 2]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $entry 2]
     }
   }
   return $order
+}
+
+# Nearest neighbour walk through one group's flops from a given point
+proc walk_from {flops from} {
+  set left {}
+  foreach flop $flops {
+    lappend left [list {*}[center $flop] $flop]
+  }
+  set order {}
+  lassign $from x y
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach point $left {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y flop
+    lappend order $flop
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Clock gate that drives a register's clock pin, through buffers and
+# inverters, or the port for an ungated register
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set next [$cell findITerm A]
+    if {$next eq "NULL"} {
+      return port
+    }
+    set net [$next getNet]
+  }
+  return port
 }
 
 # SCAN FLOPS BY CLOCK
@@ -139,6 +202,7 @@ puts "synchronizers: [dict size $second_stage] first stages, each followed by it
 
 # CHAINS
 set stitched 0
+set total_crossings 0
 set chain_report [open [stage_path 6_stitch.chains] w]
 set band [dbu 5.4]
 foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
@@ -150,21 +214,73 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
   set followers [lmap name [dict keys $second_stage] {[dict get $second_stage $name] getName}]
   set flops [lmap flop $flops {expr {[$flop getName] in $followers ? [continue] : $flop}}]
 
-  # stripes in x, one a chain, matched to the chains' input pins from west to east
-  set sorted [lsort -integer -command {apply {{a b} {
-    expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
-  }}} $flops]
+  # CLOCK GROUPS
+  # All flops of one clock gate form a run, so that a chain changes clock
+  # branch only between runs. Stripes in x, one a chain, take whole groups
+  # by the group's centre where the balance allows, and ungated flops by
+  # their own place.
+  set group_of {}
+  set members {}
+  foreach flop $flops {
+    set group [clock_group $flop]
+    dict set group_of $flop $group
+    dict lappend members $group $flop
+  }
+  set group_x {}
+  dict for {group list} $members {
+    dict set group_x $group [expr {[tcl::mathop::+ {*}[lmap f $list {lindex [scan_place $f] 0}]] / [llength $list]}]
+  }
+  set keyed {}
+  foreach flop $flops {
+    set group [dict get $group_of $flop]
+    set x [lindex [scan_place $flop] 0]
+    lappend keyed [list [expr {$group eq "port" ? $x : [dict get $group_x $group]}] $group $x $flop]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -index 1 $keyed]]] {lindex $entry 3}]
   set chains [lsort -real -command {apply {{a b} {
     set pa [[ord::get_db_block] findBTerm [lindex $a 0]]
     set pb [[ord::get_db_block] findBTerm [lindex $b 0]]
-    expr {[[$pa getBBox] xMin] - [[$pb getBBox] xMin]}
+    expr {[lindex [scan_place $pa] 0] - [lindex [scan_place $pb] 0]}
   }}} $chains]
   set count [llength $chains]
   set total [llength $sorted]
   for {set i 0} {$i < $count} {incr i} {
     set first [expr {$i * $total / $count}]
     set last [expr {($i + 1) * $total / $count - 1}]
-    set order [serpentine [lrange $sorted $first $last] $band [expr {$scan_port_edge eq "top"}]]
+    lassign [lindex $chains $i] in_port out_port
+
+    # runs in serpentine order of their centres, each walked from where the last one ended
+    set runs {}
+    foreach flop [lrange $sorted $first $last] {
+      dict lappend runs [dict get $group_of $flop] $flop
+    }
+    set centres {}
+    dict for {group list} $runs {
+      set x [expr {[tcl::mathop::+ {*}[lmap f $list {lindex [scan_place $f] 0}]] / [llength $list]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap f $list {lindex [scan_place $f] 1}]] / [llength $list]}]
+      lappend centres [list [expr {round($x)}] [expr {round($y)}] $group]
+    }
+    set here [center [$block findBTerm $in_port]]
+    set order {}
+    # A run that fills much of the stripe follows the stripe's serpentine,
+    # so that the chain still ends beside the scan ports; a smaller one is
+    # walked from where the last run ended.
+    foreach group [serpentine $centres $band 1] {
+      set list [dict get $runs $group]
+      if {[llength $list] > $total / $count / 4} {
+        set walk [serpentine [lmap f $list {list {*}[scan_place $f] $f}] $band 1]
+        lassign [center [lindex $walk 0]] x0 y0
+        lassign [center [lindex $walk end]] x1 y1
+        lassign $here x y
+        if {abs($x1 - $x) + abs($y1 - $y) < abs($x0 - $x) + abs($y0 - $y)} {
+          set walk [lreverse $walk]
+        }
+      } else {
+        set walk [walk_from $list $here]
+      }
+      lappend order {*}$walk
+      set here [center [lindex $walk end]]
+    }
 
     # negative-edge flops shift first, so that no bit is lost at the edge change
     set falling [lmap f $order {expr {$f in $falling_edge ? $f : [continue]}}]
@@ -177,7 +293,6 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
       }
     }
 
-    lassign [lindex $chains $i] in_port out_port
     set in_bterm [$block findBTerm $in_port]
     set out_bterm [$block findBTerm $out_port]
     set net [$in_bterm getNet]
@@ -219,6 +334,27 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
     }
     puts [format "chain %s -> %s on %s: %d flops, %.0f um, %s" $in_port $out_port $clock $length [um $wire] \
       [expr {$length % 2 ? "inverting" : "non-inverting"}]]
+
+    # CROSSINGS
+    # A hop between runs crosses from one clock branch to another. Each is
+    # timed in the shift mode like any scan hop, and hold repair pads it to
+    # the scan margin with delay cells. The branches differ by tens of ps
+    # against a 10 ns shift period, so no crossing calls for a lockup latch.
+    set crossings {gated 0 into_gated 0 out_of_gated 0}
+    set previous [clock_group [lindex $order 0]]
+    set runs_in_chain 1
+    foreach flop [lrange $order 1 end] {
+      set group [clock_group $flop]
+      if {$group ne $previous} {
+        incr runs_in_chain
+        set kind [expr {$previous eq "port" ? "into_gated" : ($group eq "port" ? "out_of_gated" : "gated")}]
+        dict incr crossings $kind
+      }
+      set previous $group
+    }
+    puts [format "crossings %s: %d runs, %d between gates, %d from ungated into gated, %d from gated into ungated" \
+      $in_port $runs_in_chain [dict get $crossings gated] [dict get $crossings into_gated] [dict get $crossings out_of_gated]]
+    incr total_crossings [expr {$runs_in_chain - 1}]
     puts $chain_report "chain $in_port $out_port $clock $length"
     foreach flop $order {
       puts $chain_report "  [$flop getName]"
@@ -227,6 +363,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
   }
 }
 close $chain_report
+puts "crossings: $total_crossings between clock branches in all chains"
 set all_flops 0
 dict for {clock flops} $by_clock {
   incr all_flops [llength $flops]
