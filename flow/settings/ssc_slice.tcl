@@ -78,7 +78,11 @@ set clock_wire_layer M5
 
 # TIMING REPAIR
 set repair_corners {SS FF}
-set setup_margin 20.0
+# Repair aims well past what sign-off asks. Aimed at 20 ps, the routed
+# slack ranged from 55 to 123 ps between placements that differed only in
+# the scan order; aimed at 120 ps it came out at 143 ps with the same cell
+# area.
+set setup_margin 120.0
 # Functional paths keep 15 ps of hold in hand for flat timing at the top,
 # which reads hold inside the slice 4 to 6 ps worse. Shift paths from one
 # scan flop to the next are short and many, so they keep 8 ps.
