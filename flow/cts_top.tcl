@@ -80,6 +80,8 @@ foreach item $scan_nets {
   set first [expr {abs([lindex $bend 0] - [lindex $start 0]) + abs([lindex $bend 1] - [lindex $start 1])}]
   set second [expr {abs([lindex $end 0] - [lindex $bend 0]) + abs([lindex $end 1] - [lindex $bend 1])}]
   set count [expr {int(($first + $second) / [dbu $scan_repeater_step])}]
+  puts [format "scan port net %s: %.0f um to %s, %d repeaters" [$bterm getName] [um [expr {$first + $second}]] \
+    [[$far_pin getInst] getName] $count]
   set net [$far_pin getNet]
   for {set k 1} {$k <= $count} {incr k} {
     set along [expr {($first + $second) * $k / ($count + 1.0)}]
@@ -280,7 +282,9 @@ estimate_parasitics -placement
 # which lie the view's clock tree path behind the slice pin. Each group is
 # delayed by buffers ahead of its tree until its mean latency at the slow
 # corner is within half a buffer of the target. A group that comes out
-# later than the slices' registers sets the target for the others.
+# later than the slices' registers sets the target for the others. The
+# gated groups then aim at the mean that the free registers reached, since
+# they feed them and are fed at the mean arrival through the input ports.
 proc mean_arrival {pins corner} {
   set total 0.0
   foreach pin $pins {
@@ -347,11 +351,13 @@ set target [expr {max($target, [tcl::mathfunc::max {*}[dict values $natural]])}]
 set delay_count 0
 dict for {name group} $groups {
   lassign $group kind head sinks
+  set goal [expr {$kind eq "-load_pins" ? $free_mean - $clock_gate_advance : $target}]
   set probe [sample $sinks 50]
   set mean [dict get $natural $name]
   set step $clock_delay_step
   set added 0
-  while {$target - $mean > $step / 2 && $added < $clock_delay_limit} {
+  set gated [expr {$kind eq "-load_pins"}]
+  while {$goal - $mean > ($gated ? 0 : $step / 2) && $added < $clock_delay_limit} {
     set buffer_name clock_delay_$delay_count
     set place [expr {$kind eq "-net" ? [get_nets $head] : [get_pins $head]}]
     insert_buffer -buffer_cell $clock_delay_buffer $kind $place -buffer_name $buffer_name -net_name ${buffer_name}_net
@@ -362,7 +368,31 @@ dict for {name group} $groups {
     set step [expr {max($now - $mean, 1.0)}]
     set mean $now
   }
-  puts [format "clock balance: %s, %d delay buffers, mean %.1f ps against %.1f ps" $name $added $mean $target]
+
+  # A delay buffer moves a group by about 12 ps. A gated group stops at or
+  # past its goal, and the gate's own size then brings it nearest the goal,
+  # since a gated group that arrives late costs hold cells on every input
+  # port path into it.
+  if {$gated} {
+    set gate [$block findInst $name]
+    set best [list [expr {abs($mean - $goal)}] [[$gate getMaster] getName] $mean]
+    foreach size $clock_gate_sizes {
+      $gate swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set now [mean_arrival $probe SS]
+      if {abs($now - $goal) < [lindex $best 0]} {
+        set best [list [expr {abs($now - $goal)}] $size $now]
+      }
+    }
+    $gate swapMaster [$db findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set mean [lindex $best 2]
+    puts [format "clock balance: %s sized to %s" $name [lindex $best 1]]
+  }
+  if {$name eq "registers"} {
+    set free_mean $mean
+  }
+  puts [format "clock balance: %s, %d delay buffers, mean %.1f ps against %.1f ps" $name $added $mean $goal]
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -20,7 +20,9 @@ report_corners $repair_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $shift_hold_margin $shift_hold_pins $hold_cells
+if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  repair_hold $hold_margin $shift_hold_margin $shift_hold_pins $hold_cells
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

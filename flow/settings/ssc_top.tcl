@@ -122,15 +122,21 @@ set clock_wire_layer M5
 set clock_delay_buffer BUFx12f_ASAP7_75t_SL
 set clock_delay_step 12.0
 set clock_delay_limit 30
+set clock_gate_advance 0.0
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 
 # TIMING REPAIR
 # Global routes read the clock trees 25 to 40 ps later than extraction
 # does, and the routed top reads setup 12 to 17 ps worse than repair left
-# it there. Port paths also carry the derates of a 380 ps clock, so setup
-# keeps 40 ps in hand. Hold needs no allowance for flat timing, since the
-# top is timed flat but for the slices.
+# it there. Port paths also carry the derates of a 380 ps clock. Repair
+# aims far past what sign-off asks: the element ports' paths into
+# u_dispatch came out 35 to 95 ps on the routed top as the scan order and
+# the tree changed, and an aim of 150 ps kept them at the high end. Hold
+# needs no allowance for flat timing, since the top is timed flat but for
+# the slices.
 set repair_corners {SS FF}
-set setup_margin 40.0
+set setup_margin 150.0
 set hold_margin 10.0
 set shift_hold_margin 8.0
 set shift_hold_pins */SI
@@ -142,6 +148,10 @@ set routed_shift_hold_margin 8.0
 set hold_ideal_inputs 1
 
 # GLOBAL ROUTE
+# Global routes read the delay-buffered branches of the tree later than
+# extraction does, so hold repaired there padded some 3,000 ends that met
+# hold on the extracted wires. Hold is repaired on the routed top alone.
+set groute_hold_repair 0
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_floor -10.0
 
