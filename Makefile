@@ -46,6 +46,9 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/pictures.mk
+-include flow/paths.mk
+-include flow/clock_groups.mk
 -include model/Makefile.inc
 include tests/checks.mk
 

@@ -1,5 +1,10 @@
 source flow/platform.tcl
 
+# KIT_UPDATE names the updated kit, on which the ECO's files are timed
+if {[info exists ::env(KIT_UPDATE)]} {
+  set lib_dir $::env(KIT_UPDATE)/lib
+}
+
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set stem $::env(OUT)/${mode}_$corner
@@ -87,6 +92,14 @@ set ::clock_tree_built 1
 set ssc_mode $mode
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# SETUP PATH TABLE
+# With PATHS_REPORT set, the session writes the table of the worst setup
+# paths in place of the checks below.
+if {[info exists ::env(PATHS_REPORT)]} {
+  source flow/setup_paths.tcl
+  exit
+}
 
 # WORST PATHS
 proc slack_ns {value} {
