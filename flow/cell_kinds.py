@@ -14,7 +14,7 @@ PHYSICAL = ("taps and end caps", "fill and decap")
 NAME_KINDS = [
     ("clock tree", r"(clkbuf_|clkload|clock_trunk|clock_tap_|clock_delay_|trunk_sink_)"),
     ("hold cells", r"hold\d+$"),
-    ("port buffers", r"(input\d+|output\d+|l2_buffer_\d+)$"),
+    ("port buffers", r"(input\d+|input_branch\d+|output\d+|l2_buffer_\d+)$"),
     ("scan enable buffers", r"scan_enable_l\d+_\d+$"),
     ("scan repeaters", r"scan_repeater_\d+$"),
     ("long-wire repeaters", r"max_length\d+$"),

@@ -27,6 +27,7 @@ proc read_built_constraints {} {
 # shift paths are set aside, then every path to the shift margin. The
 # exception lives only in this session and is removed before any report.
 proc repair_hold {functional_margin shift_margin shift_pins cells} {
+  guard_port_buffers 1
   unset_dont_use $cells
   set shift_ends [get_pins -hierarchical $shift_pins]
   set_false_path -hold -to $shift_ends
@@ -34,6 +35,38 @@ proc repair_hold {functional_margin shift_margin shift_pins cells} {
   unset_path_exceptions -hold -to $shift_ends
   repair_timing -hold -hold_margin $shift_margin
   set_dont_use $cells
+  guard_port_buffers 0
+}
+
+# The ports named in hold_guard_ports, their buffers and, where the entry
+# loads have a branch of their own, the nets to the other loads are held
+# in hold repair, since the port paths through them are setup-critical.
+# Hold delay then goes in on the branch that needs it.
+proc guard_port_buffers {on} {
+  if {![info exists ::hold_guard_ports]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach name [ports_matching $::hold_guard_ports] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    [$bterm getNet] setDoNotTouch $on
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set buffer [$iterm getInst]
+      $buffer setDoNotTouch $on
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[string match input_branch* [[$load getInst] getName]]} {
+          $output setDoNotTouch $on
+        }
+      }
+    }
+  }
 }
 
 # CORNER REPORT

@@ -28,7 +28,10 @@ if {[file exists $hook]} {
 # while functional timing gives them a fifth of the period. Their buffers
 # are taken out, and each net gets repeaters at even steps, west along the
 # far end's row and then along the edge. The repeaters are held at their
-# size, since no repair here sees their setup.
+# size, since no repair here sees their setup. A repeater drives up to
+# scan_repeater_step of wire; the segment that a slice's own scan output
+# drives stays within scan_repeater_first_step, since that pin's buffer is
+# weaker.
 proc buffers_to_end {net direction} {
   set found {}
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -79,12 +82,20 @@ foreach item $scan_nets {
   lassign [expr {$direction eq "out" ? [list $far_xy $port_xy] : [list $port_xy $far_xy]}] start end
   set first [expr {abs([lindex $bend 0] - [lindex $start 0]) + abs([lindex $bend 1] - [lindex $start 1])}]
   set second [expr {abs([lindex $end 0] - [lindex $bend 0]) + abs([lindex $end 1] - [lindex $bend 1])}]
-  set count [expr {int(($first + $second) / [dbu $scan_repeater_step])}]
-  puts [format "scan port net %s: %.0f um to %s, %d repeaters" [$bterm getName] [um [expr {$first + $second}]] \
+  set length [expr {$first + $second}]
+  set step [dbu $scan_repeater_step]
+  set lead [expr {$direction eq "out" && [[[$far_pin getInst] getMaster] isBlock] ? [dbu $scan_repeater_first_step] : $step}]
+  set count [expr {$length <= $lead ? 0 : int(ceil(double($length - $lead) / $step))}]
+  puts [format "scan port net %s: %.0f um to %s, %d repeaters" [$bterm getName] [um $length] \
     [[$far_pin getInst] getName] $count]
   set net [$far_pin getNet]
+  set even [expr {$length / ($count + 1.0)}]
   for {set k 1} {$k <= $count} {incr k} {
-    set along [expr {($first + $second) * $k / ($count + 1.0)}]
+    if {$even <= $lead} {
+      set along [expr {$even * $k}]
+    } else {
+      set along [expr {$lead + ($length - $lead) * ($k - 1.0) / $count}]
+    }
     if {$along <= $first} {
       set share [expr {$along / max($first, 1)}]
       set from $start
@@ -403,6 +414,46 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 report_corners $repair_corners
+
+# HOLD BRANCHES
+# An element input feeds the entries of u_input, which need some 40 ps of
+# hold padding at FF, and the setup-critical port paths into u_dispatch and
+# the ready and flush logic. The loads with setup slack to spare move to a
+# buffer of their own, so that hold repair pads that branch, and the port
+# buffers are held at their size through every hold repair.
+set branches 0
+foreach name [ports_matching $hold_guard_ports] {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set port_loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $port_loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $port_loads 0] getInst]
+  set slow {}
+  set fast 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [iterm_name $iterm]]
+    if {[get_property $pin slack_max] > $hold_branch_slack} {
+      lappend slow $pin
+    } else {
+      incr fast
+    }
+  }
+  if {[llength $slow] && $fast} {
+    insert_buffer -buffer_cell $port_buffer -load_pins $slow -buffer_name input_branch$branches \
+      -net_name input_branch${branches}_net
+    incr branches
+  }
+}
+puts "hold branches: $branches element inputs split"
+detailed_placement
+estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin $setup_margin

@@ -59,12 +59,14 @@ if {[info exists routed_hold_margin]} {
   }
   global_route -start_incremental
   set shift_ends [get_pins -hierarchical $shift_hold_pins]
+  guard_port_buffers 1
   unset_dont_use $hold_cells
   set_false_path -hold -to $shift_ends
   repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_args
   unset_path_exceptions -hold -to $shift_ends
   repair_timing -hold -hold_margin $routed_shift_hold_margin {*}$hold_repair_args
   set_dont_use $hold_cells
+  guard_port_buffers 0
   legalize_changed $start_state
   set touched [touched_nets $start_state]
   foreach net $touched {

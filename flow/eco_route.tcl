@@ -54,9 +54,11 @@ if {[file exists $hook]} {
   source $hook
 }
 global_route -start_incremental
+guard_port_buffers 1
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
+guard_port_buffers 0
 legalize_changed $start_state
 set touched [touched_nets $start_state]
 foreach net $touched {

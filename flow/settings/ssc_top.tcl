@@ -97,7 +97,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFF
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_ports {scan_in* scan_out*}
 set scan_repeater BUFx8_ASAP7_75t_L
-set scan_repeater_step 100.0
+# At 100 um steps, repeater inputs saw at most 134 ps of slew at SS and
+# the slices' scan outputs 139 ps at 88 um, against the 320 ps limit.
+set scan_repeater_step 150.0
+set scan_repeater_first_step 100.0
 set l2_ready_ports {l2_ready*}
 set l2_ready_min_length 250.0
 
@@ -140,6 +143,8 @@ set setup_margin 150.0
 set hold_margin 10.0
 set shift_hold_margin 8.0
 set shift_hold_pins */SI
+set hold_guard_ports {elem_*}
+set hold_branch_slack 150.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # On the extracted wires, functional ends keep the slice's 15 ps and scan
 # hops its 8 ps, with the input ports timed at an ideal edge.
