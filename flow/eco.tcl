@@ -55,7 +55,9 @@ save_stage 2_replaced
 # raised wire capacitance.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $shift_hold_margin $shift_hold_pins $hold_cells
+if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  repair_hold $hold_margin $shift_hold_margin $shift_hold_pins $hold_cells
+}
 legalize_changed $start_state
 global_connect
 estimate_parasitics -global_routing

@@ -56,7 +56,15 @@ if {[file exists $hook]} {
 global_route -start_incremental
 guard_port_buffers 1
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_args
+if {[info exists routed_shift_hold_margin]} {
+  set shift_ends [get_pins -hierarchical $shift_hold_pins]
+  set_false_path -hold -to $shift_ends
+  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_args
+  unset_path_exceptions -hold -to $shift_ends
+  repair_timing -hold -hold_margin $routed_shift_hold_margin {*}$hold_repair_args
+} else {
+  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_args
+}
 set_dont_use $hold_cells
 guard_port_buffers 0
 legalize_changed $start_state

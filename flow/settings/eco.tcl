@@ -32,5 +32,9 @@ set eco_pairs {
 
 # ROUTED HOLD
 # Every end keeps the shift margin on the extracted wires; the functional
-# margin is spent on the global routes before.
-set routed_hold_margin 8.0
+# margin is spent on the global routes before. A level that repairs hold on
+# the routed wires alone keeps its own routed margins there.
+if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  set routed_hold_margin 8.0
+  unset -nocomplain routed_shift_hold_margin
+}
