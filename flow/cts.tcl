@@ -26,6 +26,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$c
 read_built_constraints
 estimate_parasitics -placement
 report_corners $repair_corners
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin $setup_margin

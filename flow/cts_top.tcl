@@ -414,6 +414,8 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 report_corners $repair_corners
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
 
 # HOLD BRANCHES
 # An element input feeds the entries of u_input, which need some 40 ps of

@@ -41,7 +41,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval \
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
 	$(call layout_stage,$(level),5_gplace,flow/global_place.tcl,$(BUILD)/$(level)/4_scan.odb)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
-	$(call layout_stage,$(level),6_stitch,flow/scan_stitch.tcl,$(BUILD)/$(level)/5_gplace.odb)))
+	$(call layout_stage,$(level),6_stitch,flow/scan_stitch.tcl,$(BUILD)/$(level)/5_gplace.odb flow/scan_lib.tcl)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval \
 	$(call layout_stage,$(level),7_dplace,flow/detail_place.tcl,$(BUILD)/$(level)/6_stitch.odb)))
 
@@ -125,7 +125,7 @@ doc-images: doc/images/ssc_slice_placed.png doc/images/ssc_top_placed.png
 # the DEF and netlist that sign-off reads and streams the GDS. The top builds
 # its own clock structure around the slices, and its GDS takes in the
 # slice's for the eight instances.
-BACKEND_COMMON := flow/corners.tcl flow/edits.tcl $(wildcard tools/layout/hooks/*.tcl)
+BACKEND_COMMON := flow/corners.tcl flow/edits.tcl flow/scan_order.tcl flow/scan_lib.tcl $(wildcard tools/layout/hooks/*.tcl)
 CLOCK_TREE_SCRIPT_ssc_slice := flow/cts.tcl
 CLOCK_TREE_SCRIPT_ssc_top := flow/cts_top.tcl
 FINAL_INPUTS_ssc_top := $(SLICE_DIR)/final.gds

@@ -5,10 +5,7 @@ open_stage 5_gplace
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(FLOW_DIR)/scan_lib.tcl
 
 # Place in the frame of the scan port edge: the edge faces north, so that
 # stripes run away from it and each chain starts and ends beside it.
@@ -18,15 +15,6 @@ proc scan_place {object} {
     return [list $y [expr {-$x}]]
   }
   return [list $x $y]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Clock root of a register and whether its clock arrives inverted: walk
@@ -92,58 +80,6 @@ proc serpentine {points band start_north} {
     }
   }
   return $order
-}
-
-# Nearest neighbour walk through one group's flops from a given point
-proc walk_from {flops from} {
-  set left {}
-  foreach flop $flops {
-    lappend left [list {*}[center $flop] $flop]
-  }
-  set order {}
-  lassign $from x y
-  while {[llength $left]} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach point $left {
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lassign [lindex $left $best] x y flop
-    lappend order $flop
-    set left [lreplace $left $best $best]
-  }
-  return $order
-}
-
-# Clock gate that drives a register's clock pin, through buffers and
-# inverters, or the port for an ungated register
-proc clock_group {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return port
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return port
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set next [$cell findITerm A]
-    if {$next eq "NULL"} {
-      return port
-    }
-    set net [$next getNet]
-  }
-  return port
 }
 
 # SCAN FLOPS BY CLOCK

@@ -19,8 +19,8 @@ check-scan-slice: $(SLICE_DIR)/7_dplace.v
 # the routed design checks, this target builds nothing and fails on a file
 # that is missing.
 check-scan-top:
-	@LEVEL=top OUT=$(BUILD)/scan-top NETLIST=$(TOP_DIR)/final.v CHAINS=$(TOP_DIR)/6_stitch.chains \
-		SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_CHAINS=$(SLICE_DIR)/6_stitch.chains bash tests/scan/run.sh
+	@LEVEL=top OUT=$(BUILD)/scan-top NETLIST=$(TOP_DIR)/final.v CHAINS=$(TOP_DIR)/8_cts.chains \
+		SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_CHAINS=$(SLICE_DIR)/8_cts.chains bash tests/scan/run.sh
 
 help::
 	@echo "Own checks:"
@@ -87,8 +87,8 @@ check-eco:
 	OUT=$(ECO_CHECK_DIR)/floorplan_top TIMER=$(LAYOUT_TOOL) CHECK_DB=$(ECO_TOP)/6_final.odb \
 		SLICE_LEF=$(ECO_SLICE)/views/ssc_slice.lef bash tests/floorplan/run.sh || failed=1; \
 	CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DB=$(ECO_SLICE)/6_final.odb || failed=1; \
-	LEVEL=top OUT=$(ECO_CHECK_DIR)/scan-top NETLIST=$(ECO_TOP)/final.v CHAINS=$(TOP_DIR)/6_stitch.chains \
-		SLICE_NETLIST=$(ECO_SLICE)/final.v SLICE_CHAINS=$(SLICE_DIR)/6_stitch.chains bash tests/scan/run.sh || failed=1; \
+	LEVEL=top OUT=$(ECO_CHECK_DIR)/scan-top NETLIST=$(ECO_TOP)/final.v CHAINS=$(TOP_DIR)/8_cts.chains \
+		SLICE_NETLIST=$(ECO_SLICE)/final.v SLICE_CHAINS=$(SLICE_DIR)/8_cts.chains bash tests/scan/run.sh || failed=1; \
 	$(MAKE) --no-print-directory clock-report-eco || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "FAIL eco checks: see the lines above"; exit 1; fi; \
 	echo "PASS eco checks: flat timing, SLVT share, floorplans, scan shift and clock report after the ECO"

@@ -58,6 +58,7 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 set sync_first_stage_pattern *sync_stage1*
 set scan_port_edge top
+set scan_order_by_leaf 1
 
 # PLACEMENT
 set place_density 0.62

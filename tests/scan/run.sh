@@ -21,9 +21,9 @@ case $LEVEL in
     name="scan top"
     OUT=${OUT:-build/scan-top}
     NETLIST=${NETLIST:-build/ssc_top/final.v}
-    CHAINS=${CHAINS:-build/ssc_top/6_stitch.chains}
+    CHAINS=${CHAINS:-build/ssc_top/8_cts.chains}
     SLICE_NETLIST=${SLICE_NETLIST:-build/ssc_slice/final.v}
-    SLICE_CHAINS=${SLICE_CHAINS:-build/ssc_slice/6_stitch.chains}
+    SLICE_CHAINS=${SLICE_CHAINS:-build/ssc_slice/8_cts.chains}
     inputs=("$NETLIST" "$CHAINS" "$SLICE_NETLIST" "$SLICE_CHAINS")
     bench=ssc_scan_top_tb
     chain_count=36
