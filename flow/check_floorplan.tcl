@@ -200,7 +200,8 @@ check macro_orientation {
 proc loads_of {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
-# next scan input along a net, through buffers and inverters that repair may add
+# next scan input along a net, through buffers and inverters that repair may
+# add, clock inverters among them
 proc next_scan_pin {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -213,7 +214,7 @@ proc next_scan_pin {net} {
     set cell [[$inst getMaster] getName]
     if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $cell]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend found {*}[next_scan_pin [$output getNet]]
