@@ -167,7 +167,7 @@ signoff:
 	$(MAKE) eco-top
 	signoff run signoff/ssc_top_eco.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
-	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco hold-ends cell-kinds
+	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco hold-ends cell-kinds clock-groups setup-paths
 	$(MAKE) handoff handoff-eco
 	$(MAKE) check-handoff check-handoff-eco
 	bash tests/xcheck/run.sh

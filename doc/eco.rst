@@ -65,15 +65,17 @@ Database                 Step
 ``2_replaced``           withdrawn instances replaced, changed cells legalized
                          with every unchanged cell locked
 ``3_repaired``           design rules, setup and hold repaired at SS and FF on
-                         the updated Liberty and the raised wire values, and
-                         legalized again the same way
+                         the updated Liberty and the raised wire values (at
+                         the top setup alone), and legalized again the same
+                         way
 ``4_groute``             the wires of every net on a new, resized or moved
                          cell destroyed, and those nets routed globally; the
                          step stops under the level's setup floor
 ``5_droute``             detailed route of those nets around the kept wires
-``5_hold``               hold repaired on the extracted wires to 8 ps at every
-                         end (at the top with the input ports at an ideal
-                         edge), and the changed nets routed again
+``5_hold``               hold repaired on the extracted wires, in the slice to
+                         8 ps at every end, at the top to 15 ps on functional
+                         ends and 8 ps on scan hops with the input ports at an
+                         ideal edge, and the changed nets routed again
 ``6_final``              fill, supply connections, DEF, netlist and GDS, and
                          the SPEF extracted with the raised rules
 ======================== ======================================================
@@ -89,6 +91,12 @@ extraction does. On the slice this hid a read address that reached a
 macro with 4 ps of hold at FF after routing, so one round of hold repair
 follows on the extracted wires. It repairs only the ends under its
 margin; padding every narrow end cost 1,100 buffers on the slice.
+
+At the top the global routes also read the delay-buffered branches of the
+tree late, so hold repaired there padded about 1,900 ends that met hold on
+the extracted wires. The top repairs hold on the extracted wires alone,
+as its own flow does (runs/, r22), and the element ports' buffers and the
+nets they drive to setup-critical loads are held through that repair.
 
 Sign-off
 --------

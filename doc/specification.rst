@@ -313,7 +313,9 @@ Scan
 ----
 
 Every flip-flop is swapped to a scan flip-flop after the floorplan and
-stitched by placement after global placement: four chains per slice,
-four at the top (chain 35 on ``pclk``). No chain ends on a
-synchronizer's first stage. Scan ports stand in the RTL, outputs tied
-low until the chains are stitched.
+stitched after global placement: four chains per slice, four at the top
+(chain 35 on ``pclk``). A chain takes the flops of one clock gate as a
+run, and the runs in order of location, so that it changes clock branch
+only between runs. Once the clock tree is built, each run is ordered by
+its leaf buffers. No chain ends on a synchronizer's first stage. Scan
+ports stand in the RTL, outputs tied low until the chains are stitched.
