@@ -1,56 +1,56 @@
 name,figure,value
 ssc_slice,bench_elements_per_cycle,1
-ssc_slice,cell_area_um2,4231.83
+ssc_slice,cell_area_um2,4137.96
 ssc_slice,core_area_um2,8350.43
 ssc_slice,die_area_um2,12397.8
 ssc_slice,excepted_endpoints,0
 ssc_slice,exceptions,2
-ssc_slice,hold_slack_ns,0.007772
+ssc_slice,hold_slack_ns,0.009304
 ssc_slice,period_ns,0.943
-ssc_slice,power_mw,44.3079
-ssc_slice,setup_slack_ns,0.134826
+ssc_slice,power_mw,44.4735
+ssc_slice,setup_slack_ns,0.152103
 ssc_slice,synth_cells,21997
 ssc_slice,timed_endpoints,27556
-ssc_slice,wire_length_um,174166
+ssc_slice,wire_length_um,176364
 ssc_slice_eco,bench_elements_per_cycle,1
-ssc_slice_eco,cell_area_um2,4305.43
+ssc_slice_eco,cell_area_um2,4190.47
 ssc_slice_eco,core_area_um2,8350.43
 ssc_slice_eco,die_area_um2,12397.8
 ssc_slice_eco,excepted_endpoints,0
 ssc_slice_eco,exceptions,2
-ssc_slice_eco,hold_slack_ns,0.007839
+ssc_slice_eco,hold_slack_ns,0.009783
 ssc_slice_eco,period_ns,0.943
-ssc_slice_eco,power_mw,44.4689
-ssc_slice_eco,setup_slack_ns,0.071542
+ssc_slice_eco,power_mw,44.6308
+ssc_slice_eco,setup_slack_ns,0.144385
 ssc_slice_eco,synth_cells,24271
 ssc_slice_eco,timed_endpoints,27556
-ssc_slice_eco,utilization_spec_pct,53.7928
-ssc_slice_eco,wire_length_um,178272
+ssc_slice_eco,utilization_spec_pct,52.8284
+ssc_slice_eco,wire_length_um,180740
 ssc_top,bench_elements_per_cycle,8
-ssc_top,cell_area_um2,4258.7
+ssc_top,cell_area_um2,3952.54
 ssc_top,core_area_um2,139195
 ssc_top,die_area_um2,140907
 ssc_top,excepted_endpoints,324
 ssc_top,exceptions,8
-ssc_top,hold_slack_ns,0.008819
+ssc_top,hold_slack_ns,0.009729
 ssc_top,max_delays_ns,0.943
 ssc_top,period_ns,0.943
-ssc_top,power_mw,379.286
-ssc_top,setup_slack_ns,0.091279
-ssc_top,synth_cells,15205
+ssc_top,power_mw,380.361
+ssc_top,setup_slack_ns,0.103989
+ssc_top,synth_cells,15208
 ssc_top,timed_endpoints,28666
-ssc_top,wire_length_um,539569
+ssc_top,wire_length_um,553607
 ssc_top_eco,bench_elements_per_cycle,8
-ssc_top_eco,cell_area_um2,4397.15
+ssc_top_eco,cell_area_um2,4108.28
 ssc_top_eco,core_area_um2,139195
 ssc_top_eco,die_area_um2,140907
 ssc_top_eco,excepted_endpoints,324
 ssc_top_eco,exceptions,8
-ssc_top_eco,hold_slack_ns,0.008495
+ssc_top_eco,hold_slack_ns,0.009542
 ssc_top_eco,max_delays_ns,0.943
 ssc_top_eco,period_ns,0.943
-ssc_top_eco,power_mw,381.982
-ssc_top_eco,setup_slack_ns,0.070054
-ssc_top_eco,synth_cells,15453
+ssc_top_eco,power_mw,383.421
+ssc_top_eco,setup_slack_ns,0.108908
+ssc_top_eco,synth_cells,15452
 ssc_top_eco,timed_endpoints,28666
-ssc_top_eco,wire_length_um,542185
+ssc_top_eco,wire_length_um,555844
