@@ -156,19 +156,19 @@ Staging macro                typical view only, used at every corner, with its c
 Hold at the input ports was repaired at an ideal input edge, which is the
 earliest arrival that any driver gives, so the models hold their hold
 arcs with the integrator's own driver as well as with none. The sessions
-of each set, written on commit 1970b1b, read the following worst slack
+of each set, written on commit 1c6b3b4, read the following worst slack
 (ps), from their logs in ``work/LEVEL``, with hold at FF and setup at SS:
 
 ========== ===================================== ========== ========= ========== =========
 Set        Session                               Slice      Slice     Top        Top
                                                  setup      hold      setup      hold
 ========== ===================================== ========== ========= ========== =========
-``frozen`` views, without driving cells          +122.7     +8.2      +89.1      +9.3
-``frozen`` func, with driving cells              +122.7     +8.2      +82.7      +9.3
-``frozen`` shift, with driving cells             +7,688.8   +8.2      +283.2     +9.3
-``eco``    views, without driving cells          +58.5      +8.2      +71.4      +9.6
-``eco``    func, with driving cells              +58.5      +8.2      +65.3      +9.6
-``eco``    shift, with driving cells             +7,693.4   +8.2      +256.5     +9.6
+``frozen`` views, without driving cells          +143.4     +9.5      +106.2     +10.9
+``frozen`` func, with driving cells              +143.4     +9.5      +98.0      +10.9
+``frozen`` shift, with driving cells             +7,700.6   +9.5      +384.6     +10.9
+``eco``    views, without driving cells          +134.3     +10.0     +110.2     +10.9
+``eco``    func, with driving cells              +134.3     +10.0     +102.4     +10.9
+``eco``    shift, with driving cells             +7,701.5   +10.0     +361.7     +10.9
 ========== ===================================== ========== ========= ========== =========
 
 Sets before and after the ECO
@@ -182,10 +182,29 @@ abstract. The set ``eco`` differs in the following:
   cells and resized cells that the ECO added
 - its Liberty is timed, and its SPEF extracted, on the updated kit, with
   10% more wire capacitance
-- its setup margins are smaller (slice +58.5 ps against +122.7 ps in the
-  views sessions, top +71.4 ps against +89.1 ps), while hold stays at
-  +8.2 ps in the slice and rises to +9.6 ps at the top
+- its setup margins differ (slice +134.3 ps against +143.4 ps in the
+  views sessions, top +110.2 ps against +106.2 ps), and hold rises to
+  +10.0 ps in the slice and stays at +10.9 ps at the top
 - its manifest names the ECO's final databases (``6_final``) as sources
+
+Changes in release 1.1
+----------------------
+
+The views of release 1.1 have the files, ports, pins, pin order, outline,
+abstract and constraints of release 1.0. What changed is inside the
+levels:
+
+- the netlists, DEFs and GDS hold the new scan order (chains by clock
+  gate, runs by clock leaf) and far fewer hold cells (slice 631, top
+  2,494, against 2,553 and 6,728), so instance names of hold, repair and
+  scan repeater cells differ from release 1.0's
+- scan chain lengths of the top's ``clk`` chains are 1,727 to 1,730 flops
+  (1,728 each before); the slice's chains keep 1,493 and 1,494
+- the timing models carry the new clock tree: the slice's registers are
+  clocked through leaves in a new order, and the top's gated groups
+  through gates of new sizes (ICGx1 in SLVT), so clock tree arcs and the
+  slack above changed
+- the SPEF carries the new wiring; every corner still carries the same RC
 
 Constraints
 -----------

@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``release-1.1``. It keeps the RTL,
+the constraints, the outline and the pins of release 1.0 and changes the
+layout only, to recover the area and power that hold padding took.
+Its figures were recorded on the build of commit 1c6b3b4 (r23), which the
+release commit rebuilds exactly, and ``make signoff`` on a clean clone of
+the release commit is run r24. Run records are named by their number in the runs table
+(runs/).
+
+What changed
+~~~~~~~~~~~~
+
+- The scan chains take the flops of one clock gate as a run, and the
+  runs in order of location. A chain changes clock branch 204 times in
+  all four chains of a slice and 3 times at the top. Once the clock tree
+  is built, each run is ordered by its leaf buffers, latest first. Chain
+  count, ports, pins and pin order are those of release 1.0; the top's
+  three ``clk`` chains hold 1,727 to 1,730 flops where they held 1,728
+  each.
+- The top's gated ``u_input`` groups aim at the mean arrival that the
+  free registers reached, and each gate is sized to bring its group
+  within 1.2 ps of it on the tree's estimate.
+- The top, and the top's ECO, repair hold on the extracted wires alone,
+  to 15 ps on functional ends and 8 ps on scan hops, as in release 1.0.
+- The element ports' loads with setup slack to spare get a buffer of
+  their own, and the port nets, port buffers and the nets to the
+  setup-critical loads are held through every hold repair.
+- Setup repair aims at 120 ps in the slice and 150 ps at the top.
+- Scan repeaters drive up to 150 um (100 um from a slice's scan output).
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures (setup at SS, hold at FF), from r20 for release 1.0 and
+r23 for release 1.1, and cells from ``make cell-kinds`` (r19 and r22).
+
+============================ ============ ============ ============ ============
+Figure                       1.0          1.1          1.0 ECO      1.1 ECO
+============================ ============ ============ ============ ============
+Setup, slice                 +134.8 ps    +152.1 ps    +71.5 ps     +144.4 ps
+Setup, top                   +91.3 ps     +104.0 ps    +70.1 ps     +108.9 ps
+Setup, flat (own check)      +76.5 ps     +94.6 ps     +58.5 ps     +95.9 ps
+Hold, slice                  +7.8 ps      +9.3 ps      +7.8 ps      +9.8 ps
+Hold, top                    +8.8 ps      +9.7 ps      +8.5 ps      +9.5 ps
+Hold cells, slice            2,553        631          2,976        655
+Hold cells, top              6,728        2,494        7,359        2,616
+Standard cells, slice        26,129       24,281       28,828       26,598
+Standard cells, top          29,900       25,507       30,852       26,252
+Scan repeaters, top          201          136          201          136
+Power, slice                 44.31 mW     44.47 mW     44.47 mW     44.63 mW
+Power, top and slices        379.29 mW    380.36 mW    381.98 mW    383.42 mW
+Clock insertion (flat)       420.4 ps     427.0 ps     433.3 ps     446.6 ps
+Skew (flat)                  34.7 ps      32.4 ps      35.0 ps      35.8 ps
+Slice utilization            53.18%       52.39%       53.79%       52.83%
+============================ ============ ============ ============ ============
+
+Every other target of release 1.0 is met as before (runs r22 to r24).
+The slice's power rises by 0.4% although it holds 1,848 fewer cells and
+2.2% less cell area; we have not broken that difference down by cell.
+
+Weaknesses
+~~~~~~~~~~
+
+- The element inputs carry 2,425 of the top's 2,494 hold cells, one delay
+  cell for each entry load, as their budgets start at the mean arrival
+  with full derates on both clock paths. Clocking the entries earlier
+  moves the same picoseconds onto ``u_input``'s paths into ``u_network``
+  (r22).
+- On the extracted wires the top's gated groups still stand +9.5 ps (SS)
+  and +5.5 ps (FF) after the ungated registers that they feed (r22).
+- The top's routed setup moves by tens of picoseconds with small layout
+  changes, always on the element ports' paths into ``u_dispatch``.
+- The weaknesses of release 1.0 below stay, except the 201 scan
+  repeaters and the share of hold cells, which this release reduced.
+
 Release 1.0
 -----------
 

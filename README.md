@@ -9,50 +9,78 @@ design is built on ASAP7 at 943 ps (1.06 GHz) at the slow corner, as the
 top level `ssc_top` and eight copies of the hardened partition
 `ssc_slice`, one per channel.
 
-![Placed slice](doc/images/ssc_slice_placed.png)
+![Routed top](doc/images/ssc_top_routed.png)
 
-The placed slice: the staging macros stand along the write-port edge
-(south), the ingress edge faces the spine (north).
+The routed top: eight slices in two rows around the spine, the input
+column on the west edge, and the clock trunk (yellow) up the input column
+and along the spine to the slices. The routed slice is in
+[doc/images/ssc_slice_routed.png](doc/images/ssc_slice_routed.png).
 
-**Status: Release 1.0**, commit 1d9b186 (tag `release-1.0`). `make
-signoff` on a clean clone of that commit, made beside the working
-checkout so that the lock was judged (run r21, 104 minutes, 8 threads),
-ended SIGNOFF PASS under `signoff run --release` for `ssc_slice`,
-`ssc_top`, `ssc_slice_eco` and `ssc_top_eco`, with every own check and
-both hand-off sets passing and every recorded figure reproduced. The
-release notes are in doc/release_notes.rst. The figures below come from
-the layout of commit 2d1bca4, which the release rebuilds exactly.
+**Status: Release 1.1**, the commit tagged `release-1.1`. Every level
+passes its whole sign-off run, and the four configurations' figures were
+recorded on the build of commit 1c6b3b4 (r23), which this commit rebuilds
+exactly; the release run, `make signoff` on a clean clone of the tagged
+commit, is recorded as r24. Release 1.1 changes the layout only: the
+scan chains are stitched by clock gate and ordered by clock leaf, the
+top's gated groups are balanced through their gates, hold is repaired on
+the extracted wires alone at the top, and the element ports' shared wires
+carry no hold padding. The release notes are in doc/release_notes.rst.
+
+## Release 1.1 against Release 1.0
+
+Sign-off figures at SS (setup) and FF (hold), from runs r20 (1.0) and
+r23 (1.1), and cell counts from `make cell-kinds` (r19 and r22).
+
+| Figure | 1.0 | 1.1 | 1.0 after the ECO | 1.1 after the ECO |
+|---|---|---|---|---|
+| Setup, slice | +134.8 ps | +152.1 ps | +71.5 ps | +144.4 ps |
+| Setup, top | +91.3 ps | +104.0 ps | +70.1 ps | +108.9 ps |
+| Setup, flat (own check) | +76.5 ps | +94.6 ps | +58.5 ps | +95.9 ps |
+| Hold at FF, slice | +7.8 ps | +9.3 ps | +7.8 ps | +9.8 ps |
+| Hold at FF, top | +8.8 ps | +9.7 ps | +8.5 ps | +9.5 ps |
+| Hold cells, slice | 2,553 | 631 | 2,976 | 655 |
+| Hold cells, top | 6,728 | 2,494 | 7,359 | 2,616 |
+| Standard cells, slice | 26,129 | 24,281 | 28,828 | 26,598 |
+| Standard cells, top | 29,900 | 25,507 | 30,852 | 26,252 |
+| Standard cells, design | 238,932 | 219,755 | 261,476 | 239,036 |
+| Scan repeaters, top | 201 | 136 | 201 | 136 |
+| Power, slice | 44.31 mW | 44.47 mW | 44.47 mW | 44.63 mW |
+| Power, top with its slices | 379.29 mW | 380.36 mW | 381.98 mW | 383.42 mW |
+| Clock insertion, skew (flat) | 420.4, 34.7 ps | 427.0, 32.4 ps | 433.3, 35.0 ps | 446.6, 35.8 ps |
+| Slice utilization | 53.18% | 52.39% | 53.79% | 52.83% |
+
+Every numeric target of this release is met. One aim is met only in
+part: the top's gated `u_input` groups are balanced on the tree's
+estimate but still stand +5.5 ps after the registers they feed at FF on
+the extracted wires, as in release 1.0, while the hold cells between the
+top's registers fell from 1,173 to 55 (r22).
 
 ## Targets and results
 
-Figures come from the runs in [runs/](runs/README.rst). Runs r08 to r11
-were made on the flow of commit 9a906d5, r13 on the flow of commit
-409b333, the ECO runs r14 and r15 on commit b07919a, and r18 to r20 on
-commit 2d1bca4, all on the RTL of commit 44daf7a (the slice's pressure
-threshold from commit 75a2e96). The slice's figures of r08 and r11, and
-the slice ECO's of r14, were repeated exactly by the builds of r13 and
-r18. Every figure that rests on the staging macro's typical-only Liberty
-view is an estimate.
+Figures come from the runs in [runs/](runs/README.rst): r22 to r24 on
+commit 1c6b3b4, the others as named, all on the RTL of commit 44daf7a
+(the slice's pressure threshold from commit 75a2e96). Every figure that
+rests on the staging macro's typical-only Liberty view is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps | setup +134.8 ps slice, +91.3 ps top (sign-off); +76.5 ps flat | r11, r18 | met at both levels and flat |
-| Hold at SS and FF | 8 ps uncertainty | +7.8 ps slice, +8.8 ps top (sign-off); +8.2 ps flat; hand-off models +8.2 ps slice and +9.3 ps top at FF without driving cells | r11, r18 | met |
-| APB clock | 10 ns, asynchronous | crossings bounded by 943 ps, listed and checked | r13 | met |
-| Scan shift | 10 ns, full scan | 4 chains a slice (1,493 and 1,494 flops), 4 at the top; shift simulation of all 36 chains passes (53,117 scan flops); shift mode flat +276.2 ps setup | r13 | met |
-| Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | sign-off's sdc and slack checks pass; a buffer at every port | r13 | met |
-| Clock insertion | 600 ps | 420.4 ps, flat over 53,048 clock pins | r18 | met |
-| Clock skew across partitions | 100 ps | 34.7 ps flat | r18 | met |
-| Latency to the staging write | 8 edges | 7 edges first wave, 8 second wave (`check-latency`) | r09 | met |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | setup +152.1 ps slice, +104.0 ps top (sign-off); +94.6 ps flat | r23, r22 | met at both levels and flat |
+| Hold at SS and FF | 8 ps uncertainty | +9.3 ps slice, +9.7 ps top (sign-off); +9.5 ps flat; hand-off models +9.5 ps slice and +10.9 ps top at FF without driving cells | r23, r22 | met |
+| APB clock | 10 ns, asynchronous | crossings bounded by 943 ps, listed and checked | r24 | met |
+| Scan shift | 10 ns, full scan | 4 chains a slice (1,493 and 1,494 flops), 4 at the top (1,727 to 1,730 and 141); shift simulation of all 36 chains passes before and after the ECO; shift mode flat +381.2 ps setup | r22 | met |
+| Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | sign-off's sdc and slack checks pass; a buffer at every port | r24 | met |
+| Clock insertion | 600 ps | 427.0 ps, flat over 53,048 clock pins | r22 | met |
+| Clock skew across partitions | 100 ps | 32.4 ps flat | r22 | met |
+| Latency to the staging write | 8 edges | 7 edges first wave, 8 second wave (`check-latency`) | r22 | met |
 | CAM search and allocate | one cycle | in one cycle, within the slice's setup slack | r08 | met |
-| Throughput | 8 elements a cycle | `FIGURE elements_per_cycle 8.000`, also at LINES 48 | r04, r09 | met on RTL and gate level |
-| SLVT share | 28% of cells | 1.84% slice, 1.82% top, 1.84% overall | r18 | met |
-| Slice utilization | 52 to 54% | 53.18% routed | r08 | met |
-| Channels between slices | 12 um | 6.372 um | r13 | met |
-| Static IR drop | 2.2% top, 0.8% slice | slice 0.45%; top 1.81% VDD, 1.80% VSS with the slices' power | r11, r13 | met |
-| DRC and LVS | no marker beyond a stock block's | clean at both levels, the deck on a sample of 10 um windows (36 of the slice's 143, 287 of the top's 1,431) | r20 | met |
-| Cells | 26,000 a slice, 16,000 top, about 224,000 | routed standard cells 26,129 a slice and 29,900 top (238,932 in all); with taps, fill and decap 60,368 and 136,622; synthesis 21,997 and 15,205 | r19 | placed and routed; the top over its estimate by hold cells (6,728) and port and repair buffers |
-| Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +71.5 ps slice, +70.1 ps top, +58.5 ps flat; hold +7.8, +8.5 and +8.2 ps; IR 0.45% and 1.82%; insertion 433.3 ps, skew 35.0 ps; utilization 53.79%; SLVT 1.80%; cells 28,828 and 30,852 | r14, r15, r18 | met |
+| Throughput | 8 elements a cycle | `FIGURE elements_per_cycle 8.000`, also at LINES 48 | r04, r22 | met on RTL and gate level |
+| SLVT share | 28% of cells | 2.63% slice, 5.82% top, 3.00% overall | r22 | met |
+| Slice utilization | 52 to 54% | 52.39% routed | r22 | met |
+| Channels between slices | 12 um | 6.372 um | r22 | met |
+| Static IR drop | 2.2% top, 0.8% slice | slice 0.45% (r23); top in r24 | r23, r24 | met in the slice |
+| DRC and LVS | no marker beyond a stock block's | clean at both levels, the deck on a sample of 10 um windows, and on two further draws of each level | r24 | met |
+| Cells | 26,000 a slice, 16,000 top, about 224,000 | routed standard cells 24,281 a slice and 25,507 top (219,755 in all); synthesis 21,997 and 15,208 | r22 | placed and routed; the top over its estimate by port, repair and hold cells |
+| Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +144.4 ps slice, +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps; insertion 446.6 ps, skew 35.8 ps; utilization 52.83% | r23, r22 | met |
 
 ## Closed and open
 
@@ -67,30 +95,19 @@ Closed:
   floorplans, scan-stitched, clock-tree built and routed to GDS, with
   flat timing, clock insertion and skew, latency, scan shift, SLVT share
   and floorplan checks of the project's own.
-- Each level passes its own recorded whole sign-off run: SIGNOFF PASS in
-  r11 (slice) and r13 (top), with report excerpts in signoff/reports/.
-- The scan shift simulation of all 36 chains of the routed top and its
-  slices (`make check-scan-top`).
-- The hand-off views of both levels before the ECO (`make handoff`, set
-  `frozen`, described in doc/handoff.rst), which pass `make check-handoff`.
-
 - The kit update ECO of both levels on their signed-off databases
   (doc/eco.rst), its own sign-off configurations, and the own checks on
   its final files (`make check-eco`).
-- The hand-off views before and after the ECO (sets `frozen` and `eco`),
-  which pass `make check-handoff` and `make check-handoff-eco`, now with
-  every session's slack (with and without driving cells), each SDC read
-  on its netlist, the netlist against the DEF and the files' sizes
-  checked (r18).
-- The locked outline goals and the release bars: all four configurations
-  end SIGNOFF PASS under `signoff run --release` on commit 2d1bca4
-  (r17, r20).
-- The top's hold on its extracted wires, repaired to the slice's margins
-  with the input ports at an ideal edge: +8.8 ps before the ECO and
-  +8.5 ps after it, the worst twenty hold ends classed by
-  `make hold-ends` (r18).
-- The routed cells by kind and the hold cells by path (`make
-  cell-kinds`, r19).
+- The hand-off views before and after the ECO (sets `frozen` and `eco`,
+  doc/handoff.rst), which pass `make check-handoff` and `make
+  check-handoff-eco`.
+- Release 1.1: scan chains stitched by clock gate and ordered by clock
+  leaf, the top's gated groups balanced through their gates, hold
+  repaired on the extracted wires at the top and in its ECO, the element
+  ports' shared wires kept free of hold padding, and scan repeaters
+  spaced by slew (r22); the clock-group and setup-path reports, and
+  routed and hold-cell pictures of both levels before and after this
+  release (doc/images).
 
 Open: signoff/pending holds no row.
 
@@ -99,22 +116,26 @@ Weaknesses seen and not yet acted on:
 - During scan shift the staging macros' clock gates are open and their
   enables follow the shifting data, which costs shift power: an estimate
   of 39 mW at 10 ns from the macro's Liberty (r19). The RTL stays as it
-  is for this release.
-- The layout run takes the setup checks off the scan ports, so the top's
-  scan nets carry 201 repeaters placed by the flow (r19).
-- Hold cells are 22.5% of the top's standard cells, most of them on scan
-  hops between the clock-gated groups of `u_input` (2,772) and on the
-  `elem_` input paths (2,209); stitching the chains by clock gate would
-  remove most of the first kind (r19, not tried).
-- The smallest hold margins are the scan hops' 8 ps, which the slice's
-  flow keeps too: +7.8 ps in the slice, +8.8 ps at the top (r11, r18).
+  is.
+- The element inputs carry 2,425 of the top's 2,494 hold cells, one delay
+  cell for each entry load: their budgets start at the register nearest
+  the mean arrival with no reconvergence credit, so the 5% derates alone
+  cost some 26 ps at FF. Clocking `u_input`'s entries earlier gives the
+  same picoseconds back on its paths into `u_network` (r22).
+- On the extracted wires the top's gated groups stand +9.5 ps (SS) and
+  +5.5 ps (FF) after the ungated registers they feed, as in release 1.0:
+  they are balanced within 1.2 ps on the tree's placement estimate, which
+  reads the free registers' larger tree 9 ps late (r22).
+- The top's routed setup moves by tens of picoseconds with small changes
+  of scan order or tree, always on the element ports' paths into
+  `u_dispatch`; its setup repair aims at 150 ps to stay clear of that
+  (r22).
 - The ECO places fractional drives, which the flow bars elsewhere, to
   keep the slice inside its utilization band, and it routes about 80% of
   the slice's nets again. Its frozen check starts from the signed-off DEF
   less the withdrawn instances, and its synthesized netlist is the frozen
   one with the same replacements (runs/, r14 and r15).
-- The top's IR report gives each slice one node, at its middle, so the
-  top's 1.81% rests on the bump rows that pass over the slices' middles.
+- The top's IR report gives each slice one node, at its middle.
 - The hand-off timing models carry the constraints' derates in their
   arcs and drop path exceptions with -to or -through points, and every
   corner's SPEF carries the same RC (doc/handoff.rst).
@@ -122,7 +143,14 @@ Weaknesses seen and not yet acted on:
 The `cells` figure of the locked limits (52,000 a slice, 32,000 at the
 top) is a ceiling at twice the requirements' estimates, not the planned
 size, and against those estimates the slice synthesizes to 21,997 cells
-and the top to 15,205 (26,000 and 16,000 estimated).
+and the top to 15,208 (26,000 and 16,000 estimated).
+
+## Release 1.0
+
+Release 1.0 stays buildable from its commit: `git clone` the project
+beside the shared lock folder, `git checkout release-1.0` (commit
+1d9b186) and run `make signoff`, which rebuilds it and its sign-off in
+about 104 minutes (r21). `signoff lock` passes on such a clone (r24).
 
 ## RTL freeze
 
