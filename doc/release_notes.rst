@@ -4,12 +4,16 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``release-1.1``. It keeps the RTL,
+Release 1.1 is commit e9a9f52, tagged ``release-1.1``. It keeps the RTL,
 the constraints, the outline and the pins of release 1.0 and changes the
 layout only, to recover the area and power that hold padding took.
-Its figures were recorded on the build of commit 1c6b3b4 (r23), which the
-release commit rebuilds exactly, and ``make signoff`` on a clean clone of
-the release commit is run r24. Run records are named by their number in the runs table
+Its figures were recorded on the build of commit 1c6b3b4 (r23).
+``make signoff`` on a clean clone of the release commit (run r24, 96
+minutes) ended SIGNOFF PASS under the release bars at all four
+configurations and passed every own check and both hand-off sets, with
+all 55 recorded figures reproduced. IR drop stays at 0.45% in the slice
+and 1.82% at the top, and DRC is clean in the default and two further
+draws of each level's windows. Run records are named by their number in the runs table
 (runs/).
 
 What changed

@@ -16,15 +16,18 @@ column on the west edge, and the clock trunk (yellow) up the input column
 and along the spine to the slices. The routed slice is in
 [doc/images/ssc_slice_routed.png](doc/images/ssc_slice_routed.png).
 
-**Status: Release 1.1**, the commit tagged `release-1.1`. Every level
-passes its whole sign-off run, and the four configurations' figures were
-recorded on the build of commit 1c6b3b4 (r23), which this commit rebuilds
-exactly; the release run, `make signoff` on a clean clone of the tagged
-commit, is recorded as r24. Release 1.1 changes the layout only: the
-scan chains are stitched by clock gate and ordered by clock leaf, the
-top's gated groups are balanced through their gates, hold is repaired on
-the extracted wires alone at the top, and the element ports' shared wires
-carry no hold padding. The release notes are in doc/release_notes.rst.
+**Status: Release 1.1**, commit e9a9f52 (tag `release-1.1`). `make
+signoff` on a clean clone of that commit, made beside the working
+checkout so that the lock was judged (run r24, 96 minutes, 8 threads),
+ended SIGNOFF PASS under `signoff run --release` for `ssc_slice`,
+`ssc_top`, `ssc_slice_eco` and `ssc_top_eco`, with every own check and
+both hand-off sets passing and all 55 recorded figures reproduced.
+Release 1.1 changes the layout only: the scan chains are stitched by
+clock gate and ordered by clock leaf, the top's gated groups are balanced
+through their gates, hold is repaired on the extracted wires alone at the
+top, and the element ports' shared wires carry no hold padding. The
+release notes are in doc/release_notes.rst, and the figures below come
+from the build of commit 1c6b3b4, which the release rebuilds exactly.
 
 ## Release 1.1 against Release 1.0
 
@@ -77,7 +80,7 @@ rests on the staging macro's typical-only Liberty view is an estimate.
 | SLVT share | 28% of cells | 2.63% slice, 5.82% top, 3.00% overall | r22 | met |
 | Slice utilization | 52 to 54% | 52.39% routed | r22 | met |
 | Channels between slices | 12 um | 6.372 um | r22 | met |
-| Static IR drop | 2.2% top, 0.8% slice | slice 0.45% (r23); top in r24 | r23, r24 | met in the slice |
+| Static IR drop | 2.2% top, 0.8% slice | slice 0.45%, top 1.82% with the slices' power | r24 | met |
 | DRC and LVS | no marker beyond a stock block's | clean at both levels, the deck on a sample of 10 um windows, and on two further draws of each level | r24 | met |
 | Cells | 26,000 a slice, 16,000 top, about 224,000 | routed standard cells 24,281 a slice and 25,507 top (219,755 in all); synthesis 21,997 and 15,208 | r22 | placed and routed; the top over its estimate by port, repair and hold cells |
 | Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +144.4 ps slice, +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps; insertion 446.6 ps, skew 35.8 ps; utilization 52.83% | r23, r22 | met |
@@ -174,17 +177,20 @@ of the L2 buffers, a layout change.
     make signoff       # every level to GDS, the ECOs, all whole sign-off runs under the release bars, the own checks
     make hold-ends     # the routed top's worst hold ends by class
     make cell-kinds    # routed cells by kind, hold cells by path
+    make clock-groups  # each gated group's clock arrival against the registers it feeds
+    make setup-paths   # the five worst setup paths after the ECO, each level and flat
+    make routed-pictures  # routed and hold-cell pictures of both levels into doc/images
 
 The test command is `make ci`. It runs sign-off's lock, design, bench,
 mutant and coverage checks of both levels, the slice's flow through detailed placement
 with its constraint, equivalence and floorplan checks, and the early
-sign-off run of both levels. It took 17 minutes 9 seconds on 15 cores
-on commit 1d9b186, beside the release run; the top's mutants are the
+sign-off run of both levels. It took 17 minutes 53 seconds on 15 cores
+on commit e9a9f52, beside the release run; the top's mutants are the
 longest step (17 minutes) and the other groups run beside them.
 
-`make signoff` ran as one command on a clean clone of commit 1d9b186
-(run r21) in 104 minutes on 15 cores with `THREADS=8` and
-`SIGNOFF_JOBS=8`, with CI beside it for its first 17 minutes. The clone
+`make signoff` ran as one command on a clean clone of commit e9a9f52
+(run r24) in 96 minutes on 15 cores with `THREADS=8` and
+`SIGNOFF_JOBS=8`, with CI beside it for its first 18 minutes. The clone
 sat beside the working checkout, so its lock check was judged and
 passed.
 
