@@ -107,3 +107,69 @@ kept here too.
             left 4.28% (VDD) and 4.45% (VSS) of drop      row, the rails in a checkerboard, and M8
             against 2.2%, worst at the slices' middles.   straps every 6 um a rail in place of 10.8.
 == ======== ============================================= ============================================= =====================================
+
+Review of the shift ECO (release 1.2)
+-------------------------------------
+
+Release 1.2 keeps the staging macros idle in scan shift by a functional
+ECO on the kit-updated databases of release 1.1. Its plan had the same
+review as the architecture, by a reader who had only the specification
+and the plan. Rows 1 to 3 came from a first reading of the plan, rows 4
+to 11 from the review.
+
+== ======== ============================================= ============================================= =====================================
+#  Severity Failing case                                  Fix                                           Covered by
+== ======== ============================================= ============================================= =====================================
+1  high     The ``shift`` constraints hold ``scan_en`` at Shift constraints of the ECO hold the scan    Probe r25; ``shift`` mode of both new
+            1 on the port, so every macro gate's enable   flip-flops' and the other gates' test pins at sign-off runs; flat shift timing
+            is a constant 0 and timing stops the clock at 1 and time ``scan_en`` into the macro gates
+            the gate. On an edited copy of the slice      at the scan budget, so the macro pins stay
+            netlist: 9 ``rclk`` pins unclocked and 1,516  clocked (pessimistically).
+            endpoints unconstrained (1,260 macro inputs,
+            256 flops behind the read data).
+2  medium   The design description names the frozen       make writes release 1.2 descriptions of both  Sign-off ``design``, ``bench``,
+            wrapper, while equivalence and gate           levels that name the patched RTL copy, and    ``rtl`` and ``levels`` of both new
+            simulation compare with ``scan_en`` at 0, so  both new configurations use them.             configurations
+            a frozen description passes and describes the
+            wrong shift behaviour.
+3  medium   One activity file on both netlists carries    The same shift stimulus runs on each          ``make check-shift-power``
+            1.1's macro clock toggles into the after      netlist pair, each netlist's own activity is
+            figure, and sign-off's power check takes a    annotated, and shift power is computed flat
+            functional workload with ``scan_en`` at 0.    at 10 ns and TT by a script of our own.
+4  high     The new path ``scan_en`` to the gate enables  As in row 1, ``scan_en`` is free in           ``shift`` mode of both new sign-off
+            and macro enables is timed in no mode, so a   ``shift`` at every level with its scan        runs; flat shift timing
+            capture write lost at the falling or rising   budget and a minimum delay of 0. The slice's
+            scan enable would show in no report.          views are written with it free, and the top
+                                                          leaves its port free in ``shift`` and holds
+                                                          its own test pins.
+5  high     Equivalence of the ECO netlist with the       Two proofs: the ECO netlist against release   Equivalence targets of the shift ECO
+            patched RTL with ``scan_en`` free fails on    1.1's kit-updated netlist with ``scan_en`` at
+            every scan multiplexer (5,974 registers), and 0, and a copy of the ECO netlist with its
+            proofs with ``scan_en`` at 0 pass even with   scan flip-flops' test pins tied low against
+            the AND missing.                              the patched RTL with ``scan_en`` free, which
+                                                          compares the macro pins and gates in shift.
+6  medium   The RTL has no chains, and a netlist shifted  The RTL bench toggles ``scan_en`` under        RTL idle bench; netlist capture test
+            for fewer cycles than a chain leaves the      functional traffic and checks every macro pin
+            enable flops unknown, so a capture check      cycle by cycle. The netlist capture test
+            passes or fails by chance.                    loads every chain over its full length after
+                                                          reset, from the chain order.
+7  low      Swapping the AND's operands is an equivalent  The equivalent mutant is not listed. The      Mutants of the new logic
+            mutant, and some real mutants show only when  shift check runs PRBS data on all 36 chains,
+            the shifted data raises a port enable.        and the RTL bench counts the edges at which a
+                                                          port enable was high with ``scan_en`` high.
+8  medium   The mask macro's read enable may be the       No change. On release 1.1 after the kit       Sign-off ``slack`` of the new slice
+            slice's worst path, and an AND adds 10 to 20  update the 36 gate and macro enable ends have
+            ps to it.                                     at least +162.5 ps at SS against a worst of
+                                                          +134.3 ps in the same session (r25).
+9  medium   Every free site of the signed-off slice holds Fill and decap within 1.5 um of each          Shift ECO log; sign-off ``frozen``
+            fill or decap, so new cells cannot be placed  wrapper's read gate give way, the start
+            without moving start cells.                   cells are locked, the new cells are
+                                                          legalized and fill returns after routing.
+10 medium   Shift power before, from Liberty on every     Both figures come from the same simulation of ``make check-shift-power``
+            edge, and after, from simulation, differ by   both netlist pairs and the same power
+            method as well as by the change.              analysis (row 3).
+11 low      The specification says every gate takes its   The specification and the Interface note      Documents of release 1.2
+            test enable on ``scan_en``, and rtl/ keeps    describe the macro gates in shift. rtl/ stays
+            release 1.1's wrapper.                        release 1.1's so that make rebuilds it, and
+                                                          the patch stands in eco/.
+== ======== ============================================= ============================================= =====================================
