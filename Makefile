@@ -110,6 +110,9 @@ $(eval $(call equivalence_stage,ssc_slice_synth,$(SLICE_DIR)/1_synth.v))
 equiv-slice: $(EQ_DIR)/ssc_slice/pass
 equiv-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
 
+# RELEASE 1.2
+-include flow/shift_eco.mk
+
 # CONSTRAINT CHECK
 # Fails on an unconstrained endpoint or a constraint that matches nothing,
 # in the synthesis log and on the placed slice. The check needs the stitched
