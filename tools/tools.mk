@@ -74,3 +74,6 @@ endef
 # CONSTRAINT CHECK
 # $(call check_constraints,LEVEL,SYNTH_LOG,PLACED_ODB,OUT)
 check_constraints = LAYPNR=$(LAYPNR) tools/check_constraints.sh $(1) $(CONSTRAINTS)/$(1).sdc $(2) $(3) $(4)
+
+# Equivalence of the shift ECO
+include tools/eqcheck/shift_eco.mk
