@@ -9,6 +9,8 @@ HANDOFF_TOP_DIR ?= $(TOP_DIR)
 HANDOFF_DB ?= 11_final
 # The updated kit's folder, for a set timed and extracted on it
 HANDOFF_KIT ?=
+# The suffix of the constraints' file name for a set after the shift ECO
+HANDOFF_SDC_SUFFIX ?=
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_SET)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 
@@ -18,6 +20,8 @@ HANDOFF_PHYSICAL_CORNER := SS
 HANDOFF_MODES := func shift
 HANDOFF_KIT_FILES := $(if $(HANDOFF_KIT),$(HANDOFF_KIT)/kit_update.sig $(HANDOFF_KIT)/withdrawn.txt)
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) $(if $(HANDOFF_KIT),KIT_UPDATE=$(abspath $(HANDOFF_KIT)))
+# $(call handoff_sdc,LEVEL)
+handoff_sdc = $(if $(HANDOFF_SDC_SUFFIX),constraints/$(1)$(HANDOFF_SDC_SUFFIX).sdc)
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_manifest.py flow/corners.tcl $(LAYOUT_COMMON)
 
 # $(call handoff_files,LEVEL)
@@ -36,7 +40,7 @@ $(HANDOFF_WORK)/$(1)/views.sig: $(HANDOFF_BLOCKS_$(1)) FORCE
 		test -s $$$$file || { echo "no $$$$file: the hand-off of $(1) needs its routed database"; exit 1; }; \
 	done
 	$$(call signature,$(addprefix $(2)/,$(HANDOFF_SOURCE_FILES)) $(HANDOFF_BLOCKS_$(1)) $(HANDOFF_SCRIPTS) $(HANDOFF_KIT_FILES) \
-		flow/settings/$(1).tcl constraints/$(1).sdc $(PORT_HELPER),\
+		flow/settings/$(1).tcl constraints/$(1).sdc $(call handoff_sdc,$(1)) $(PORT_HELPER),\
 		level=$(1) set=$(HANDOFF_SET) source=$(2) kit=$(HANDOFF_KIT) corners=$(LAYOUT_CORNERS) spef_corners=$(HANDOFF_SPEF_CORNERS) $(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/views.sig
@@ -58,7 +62,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/$(1)/views.sig
 	@echo "hand-off views of $(1) at $$*"
 	@mkdir -p $$(@D)
 	@rm -f $$@ $$(@D)/$(1)_$$*.spef $$(if $$(filter $(HANDOFF_PHYSICAL_CORNER),$$*),$$(@D)/$(1).lef $$(@D)/$(1)_pins.csv)
-	@CORNER=$$* $(HANDOFF_ENV) HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_LIB=$$(abspath $$@) \
+	@CORNER=$$* $(HANDOFF_ENV) $$(if $(HANDOFF_SDC_SUFFIX),HANDOFF_SDC_FILE=$(CURDIR)/$(call handoff_sdc,$(1))) HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_LIB=$$(abspath $$@) \
 		HANDOFF_SPEF=$$(abspath $$(if $$(filter $(HANDOFF_SPEF_CORNERS),$$*),$$(@D),$(HANDOFF_WORK)/$(1))/$(1)_$$*.spef) \
 		$$(if $$(filter $(HANDOFF_PHYSICAL_CORNER),$$*),HANDOFF_LEF=$$(abspath $$(@D)/$(1).lef) HANDOFF_PINS=$$(abspath $$(@D)/$(1)_pins.csv)) \
 		$$(if $(HANDOFF_BLOCKS_$(1)),HANDOFF_BLOCK_VIEWS=$(abspath $(HANDOFF_DIR)/ssc_slice)) \
@@ -77,7 +81,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/views.sig \
 		$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
 	@echo "hand-off constraints of $(1) in $$*"
 	@rm -f $$@
-	@MODE=$$* $(HANDOFF_ENV) HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_SDC=$$(abspath $$@) \
+	@MODE=$$* $(HANDOFF_ENV) $$(if $(HANDOFF_SDC_SUFFIX),HANDOFF_SDC_FILE=$(CURDIR)/$(call handoff_sdc,$(1))) HANDOFF_SOURCE=$(abspath $(2)) HANDOFF_SDC=$$(abspath $$@) \
 		HANDOFF_SPEFS='$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(corner) $(abspath $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef))' \
 		$$(if $(HANDOFF_BLOCKS_$(1)),HANDOFF_BLOCK_VIEWS=$(abspath $(HANDOFF_DIR)/ssc_slice)) \
 		$$(call layout_run,$(1),flow/handoff.tcl,$(HANDOFF_WORK)/$(1)/constraints_$$*.log)
@@ -105,9 +109,18 @@ handoff-eco:
 check-handoff-eco:
 	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_ECO)
 
+# The set after the shift ECO, from its final databases
+HANDOFF_SHIFT_ECO = HANDOFF_SET=shift_eco HANDOFF_SLICE_DIR=$(SHIFT_ECO_DIR)/ssc_slice \
+	HANDOFF_TOP_DIR=$(SHIFT_ECO_DIR)/ssc_top HANDOFF_DB=6_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_shift_eco
+.PHONY: handoff-shift-eco check-handoff-shift-eco
+handoff-shift-eco:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_SHIFT_ECO)
+check-handoff-shift-eco:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_SHIFT_ECO) HANDOFF_CHECK_ARGS=--shift-enable=pins
+
 # Builds nothing: the check reads the set as it stands
 check-handoff:
-	@python3 tests/handoff/check.py $(HANDOFF_DIR) ssc_slice ssc_top
+	@python3 tests/handoff/check.py $(HANDOFF_DIR) ssc_slice ssc_top $(HANDOFF_CHECK_ARGS)
 
 help::
 	@echo "Hand-off:"
@@ -115,3 +128,4 @@ help::
 	@echo "  handoff                   both levels; HANDOFF_SET, HANDOFF_SLICE_DIR and HANDOFF_TOP_DIR name the set and its sources"
 	@echo "  check-handoff             every view of both levels present, consistent with the layout and read without error"
 	@echo "  handoff-eco, check-handoff-eco  the same for the set after the kit update ECO"
+	@echo "  handoff-shift-eco, check-handoff-shift-eco  the same for the set after the shift ECO"

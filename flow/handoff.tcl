@@ -18,6 +18,12 @@ if {[info exists ::env(KIT_UPDATE)]} {
   set extraction_rules $::env(KIT_UPDATE)/rcx_patterns.rules
 }
 
+# A set after the shift ECO is constrained with that ECO's constraints
+set constraints $::env(SDC)
+if {[info exists ::env(HANDOFF_SDC_FILE)]} {
+  set constraints $::env(HANDOFF_SDC_FILE)
+}
+
 # The kit's extraction rules hold one model, which every corner takes
 set extraction_models {SS 0 TT 0 FF 0}
 
@@ -104,7 +110,7 @@ if {[info exists ::env(CORNER)]} {
   set ::ssc_mode func
   set ::ssc_drivers 0
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_sdc $constraints
   unset_case_analysis [get_ports $scan_enable_port]
   set_propagated_clock [all_clocks]
   puts [format "report: %s setup wns %.1f hold wns %.1f" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -124,7 +130,7 @@ if {[info exists ::env(CORNER)]} {
   }
   set ::ssc_mode $mode
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  read_sdc $constraints
   set_propagated_clock [all_clocks]
   write_sdc $::env(HANDOFF_SDC)
   foreach corner [dict keys $spefs] {

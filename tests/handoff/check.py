@@ -12,6 +12,7 @@ SPEF_CORNERS = ("SS", "TT", "FF")
 # The scan enable and the value that each mode holds it at
 MODES = {"func": "0", "shift": "1"}
 SCAN_ENABLE = "scan_en"
+MACRO_GATE = re.compile(r".*_sram\.u_(read|write)_cg\.u_icg/SE$")
 PIN_HEADER = "port,direction,layer,edge,x_um,y_um"
 # Pin centres lie within this distance of their edge
 EDGE_REACH_UM = 1.0
@@ -222,6 +223,7 @@ def read_liberty(path):
 PORT_REFERENCE = re.compile(r"\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\]")
 PIN_REFERENCE = re.compile(r"\[get_pins\s+(\{[^}]*\}|[^\s\]]+)\]")
 CASE = re.compile(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^}\]\s]+)\}?\]")
+PIN_CASE = re.compile(r"^set_case_analysis\s+(\S+)\s+\[get_pins\s+\{?([^}\]\s]+)\}?\]")
 
 
 def names_in(reference):
@@ -229,9 +231,12 @@ def names_in(reference):
 
 
 def check_sdc(path, level, ports, instances, held):
+    """held is the scan enable port's value, or "pins" where every scan
+    enable pin but the staging macro gates' is held at 1 in its place."""
     faults = []
     unknown = {}
     cases = {}
+    pin_cases = {}
     design = None
     port_count = 0
     with open(path) as source:
@@ -253,6 +258,9 @@ def check_sdc(path, level, ports, instances, held):
             match = CASE.match(line)
             if match:
                 cases[match.group(2)] = match.group(1)
+            match = PIN_CASE.match(line)
+            if match:
+                pin_cases[match.group(2)] = match.group(1)
     for (kind, name), numbers in sorted(unknown.items()):
         where = f"line {numbers[0]}" if len(numbers) == 1 else f"{len(numbers)} lines from line {numbers[0]}"
         owner = "a port" if kind == "port" else "on an instance"
@@ -261,7 +269,16 @@ def check_sdc(path, level, ports, instances, held):
         faults.append(f"{path}: current_design is {design}, expected {level}")
     if port_count == 0:
         faults.append(f"{path}: names no port")
-    if cases.get(SCAN_ENABLE) != held:
+    if held == "pins":
+        enables = {name: value for name, value in pin_cases.items() if name.endswith("/SE")}
+        if SCAN_ENABLE in cases:
+            faults.append(f"{path}: {SCAN_ENABLE} is held at {cases[SCAN_ENABLE]}, expected free")
+        if not enables or set(enables.values()) != {"1"}:
+            faults.append(f"{path}: {len(enables)} scan enable pins held, with values {sorted(set(enables.values()))}, expected 1")
+        macro_gates = [name for name in enables if MACRO_GATE.match(name)]
+        if macro_gates:
+            faults.append(f"{path}: staging macro gate test pins held: {' '.join(macro_gates[:4])}")
+    elif cases.get(SCAN_ENABLE) != held:
         faults.append(f"{path}: {SCAN_ENABLE} is held at {cases.get(SCAN_ENABLE)}, expected {held}")
     return faults
 
@@ -508,7 +525,7 @@ def compare(left, right, left_name, right_name):
     return faults
 
 
-def check_level(set_folder, level):
+def check_level(set_folder, level, shift_enable="port"):
     faults = []
     folder = os.path.join(set_folder, level)
     work = os.path.join(set_folder, "work", level)
@@ -561,6 +578,8 @@ def check_level(set_folder, level):
         faults += check_spef(path(f"{level}_{corner}.spef"), level)
 
     for mode, held in MODES.items():
+        if mode == "shift" and shift_enable == "pins":
+            held = "pins"
         faults += check_sdc(path(f"{level}_{mode}.sdc"), level, ports, instances, held)
 
     faults += check_sdc_reads(set_folder, work, level)
@@ -577,12 +596,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("set_folder")
     parser.add_argument("levels", nargs="+")
+    parser.add_argument("--shift-enable", choices=["port", "pins"], default="port",
+                        help="where shift holds the scan enable: on the port, or on the test pins (shift ECO)")
     arguments = parser.parse_args()
 
     failed = False
     for level in arguments.levels:
         try:
-            faults = check_level(arguments.set_folder, level)
+            faults = check_level(arguments.set_folder, level, arguments.shift_enable)
         except (OSError, UnicodeDecodeError, CheckError) as error:
             faults = [str(error)]
         for fault in faults:
