@@ -85,8 +85,27 @@ switch $::env(PICTURE) {
     }
     puts "picture: hold cells $count"
   }
+  shift_eco {
+    # SHIFT ECO CELLS
+    # The gated enables of the staging macros, drawn thick in yellow over
+    # every other logic cell in dark magenta
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ni {CORE CORE_TIELOW}} {
+        continue
+      }
+      if {[string match *_sram.idle_* [$inst getName]]} {
+        gui::selection_add_inst [$inst getName]
+        gui::highlight_inst [$inst getName] 1
+        incr count
+      } else {
+        gui::highlight_inst [$inst getName] 6
+      }
+    }
+    puts "picture: shift ECO cells $count"
+  }
   default {
-    fail "PICTURE is routed or hold, not $::env(PICTURE)"
+    fail "PICTURE is routed, hold or shift_eco, not $::env(PICTURE)"
   }
 }
 

@@ -30,8 +30,12 @@ $(PICTURE_DIR)/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 $(PICTURE_DIR)/%_hold_$(PICTURE_TAG).png: $(BUILD)/%/final.def flow/picture.tcl
 	$(call picture,$*,hold)
 
+# The slice after the shift ECO of release 1.2, with the new cells marked
+$(PICTURE_DIR)/ssc_slice_shift_eco.png: $(BUILD)/shift_eco/ssc_slice/final.def flow/picture.tcl
+	$(call picture,ssc_slice,shift_eco)
+
 ROUTED_PICTURES := $(foreach level,ssc_slice ssc_top,$(PICTURE_DIR)/$(level)_routed.png \
-	$(PICTURE_DIR)/$(level)_hold_$(PICTURE_TAG).png)
+	$(PICTURE_DIR)/$(level)_hold_$(PICTURE_TAG).png) $(PICTURE_DIR)/ssc_slice_shift_eco.png
 
 .PHONY: routed-pictures
 routed-pictures: $(ROUTED_PICTURES)
