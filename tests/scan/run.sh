@@ -16,6 +16,7 @@ case $LEVEL in
     inputs=("$NETLIST" "$CHAINS")
     bench=ssc_scan_tb
     chain_count=4
+    macro_count=9
     ;;
   top)
     name="scan top"
@@ -27,6 +28,7 @@ case $LEVEL in
     inputs=("$NETLIST" "$CHAINS" "$SLICE_NETLIST" "$SLICE_CHAINS")
     bench=ssc_scan_top_tb
     chain_count=36
+    macro_count=72
     ;;
   *)
     echo "FAIL scan: unknown level '$LEVEL', slice or top"
@@ -34,6 +36,24 @@ case $LEVEL in
     ;;
 esac
 mkdir -p "$OUT"
+
+# MACRO CHECK
+# none: the macros only stand in. idle: every macro counts its clock edges,
+# unknown clock values and enables that are not low over the whole shift,
+# and the run fails on any of them.
+MACRO_CHECK=${MACRO_CHECK:-none}
+case $MACRO_CHECK in
+  none)
+    macro_model=tests/scan/ssc_scan_macro.sv
+    ;;
+  idle)
+    macro_model=tests/scan/ssc_scan_macro_idle.sv
+    ;;
+  *)
+    echo "FAIL $name: unknown macro check '$MACRO_CHECK', none or idle"
+    exit 1
+    ;;
+esac
 
 for file in "${inputs[@]}"; do
   if [ ! -s "$file" ]; then
@@ -94,7 +114,7 @@ echo "models and chain list in $((SECONDS - start)) s"
 log=$OUT/scan.log
 start=$SECONDS
 tools/simulate.sh $bench 1 unknown \
-  "$OUT/cells.v" "$OUT/clock_gates.v" tb/models/ICGx1_ASAP7_75t_L.sv tests/scan/ssc_scan_macro.sv \
+  "$OUT/cells.v" "$OUT/clock_gates.v" tb/models/ICGx1_ASAP7_75t_L.sv "$macro_model" \
   "${netlists[@]}" tests/scan/$bench.sv $plusargs +period_ns=$PERIOD_NS > "$log" 2>&1
 code=$?
 
@@ -107,7 +127,27 @@ else
   grep '^chain' "$log" > "$OUT/chains_shifted.txt"
   grep '^chain' "$log" | grep -v ' 0 mismatches$'
 fi
+chains_clean=0
 if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$passed" -eq "$chain_count" ]; then
+  chains_clean=1
+fi
+
+if [ "$MACRO_CHECK" = idle ]; then
+  grep '^macro ' "$log" > "$OUT/macros_idle.txt"
+  summary=$(awk -v macros=$macro_count -f tests/scan/macro_idle.awk "$OUT/macros_idle.txt")
+  idle_code=$?
+  echo "$summary"
+  if [ "$chains_clean" -eq 1 ] && [ "$idle_code" -eq 0 ]; then
+    echo "PASS $name: all $chain_count chains return their patterns and every staging macro stays idle ($((SECONDS - start)) s)"
+    exit 0
+  fi
+  if [ "$chains_clean" -eq 1 ]; then
+    echo "FAIL $name: staging macros not idle in the shift, counts in $OUT/macros_idle.txt"
+    exit 1
+  fi
+fi
+
+if [ "$chains_clean" -eq 1 ]; then
   if [ "$LEVEL" = slice ]; then
     echo "PASS scan: every chain returns its pattern ($((SECONDS - start)) s)"
   else
