@@ -136,9 +136,9 @@ help::
 # TOP
 # The kit update ECO's top on the new slice: its DEF, netlist and SPEF are
 # copied, and its GDS is merged again with the new slice's.
-$(SHIFT_ECO_TOP)/final.sig: $(addprefix $(ECO_DIR)/ssc_top/final.,def v spef) $(SHIFT_ECO_SLICE_VIEWS) \
+$(SHIFT_ECO_TOP)/final.sig: $(addprefix $(ECO_DIR)/ssc_top/,6_final.odb final.def final.v final.spef) $(SHIFT_ECO_SLICE_VIEWS) \
 		$(SHIFT_ECO_SLICE)/final.gds FORCE
-	$(call signature,$(addprefix $(ECO_DIR)/ssc_top/final.,def v spef) $(SHIFT_ECO_SLICE_VIEWS) $(SHIFT_ECO_SLICE)/final.gds \
+	$(call signature,$(addprefix $(ECO_DIR)/ssc_top/,6_final.odb final.def final.v final.spef) $(SHIFT_ECO_SLICE_VIEWS) $(SHIFT_ECO_SLICE)/final.gds \
 		flow/shift_eco_top.tcl flow/gds_merge.py flow/corners.tcl flow/settings/ssc_top.tcl flow/settings/eco.tcl \
 		constraints/ssc_top.sdc $(LAYOUT_COMMON) $(KIT_UPDATE),$(TOOL_VERSIONS))
 
@@ -155,7 +155,7 @@ $(SHIFT_ECO_TOP)/final.gds: $(SHIFT_ECO_TOP)/final.sig
 		|| { tail -n 30 $(SHIFT_ECO_TOP)/final.log; exit 1; }
 	@grep -h "^report: \(SS setup\|FF setup\)" $(SHIFT_ECO_TOP)/final.log
 
-$(addprefix $(SHIFT_ECO_TOP)/final.,def v spef): $(SHIFT_ECO_TOP)/final.gds
+$(addprefix $(SHIFT_ECO_TOP)/,6_final.odb final.def final.v final.spef): $(SHIFT_ECO_TOP)/final.gds
 	@test -f $@
 
 .PHONY: shift-eco-top

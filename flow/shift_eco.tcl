@@ -32,8 +32,12 @@ set start_cells [llength [$block getInsts]]
 # In each staging macro wrapper the scan enable is inverted once from the
 # net that fed the gates' test pins, each enable net that reaches a gate or
 # the macro gets an AND with it, and both test pins are tied low.
+
+# The database holds the synthesized names with their brackets escaped, and
+# the new cells take the same form, so that parasitics files name them alike.
 proc wrapper_cell {wrapper name master location} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $wrapper.$name]
+  set escaped [string map {[ \\[ ] \\]} $wrapper]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $escaped.$name]
   if {$inst eq "NULL"} {
     fail "$wrapper.$name not created"
   }

@@ -24,7 +24,7 @@ read_built_constraints
 source $::env(FLOW_DIR)/report.tcl
 report_corners $repair_corners
 
-foreach name {final.def final.v final.spef} {
+foreach name {6_final.odb final.def final.v final.spef} {
   file copy -force $top_start/$name [stage_path $name]
 }
 
