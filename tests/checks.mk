@@ -150,3 +150,63 @@ hold-ends:
 
 help::
 	@echo "  hold-ends                 the routed top's worst hold ends at FF by class, before and after the ECO"
+
+# SHIFT ECO CHECKS
+# The shift ECO's slice netlist in the kit update ECO's top, which the
+# shift ECO leaves as it is. Both chain lists are release 1.1's, since the
+# ECO adds no flop. SHIFT_IDLE_TOP_NETLIST, SHIFT_IDLE_SLICE_NETLIST and
+# CAPTURE_NETLIST on the command line point the checks at other netlists.
+# Neither target builds anything, and each fails on a file that is missing.
+SHIFT_IDLE_TOP_NETLIST ?= $(ECO_TOP)/final.v
+SHIFT_IDLE_SLICE_NETLIST ?= $(BUILD)/shift_eco/ssc_slice/final.v
+CAPTURE_NETLIST ?= $(BUILD)/shift_eco/ssc_slice/final.v
+SHIFT_IDLE_DIR ?= $(BUILD)/shift_idle
+CAPTURE_DIR ?= $(BUILD)/capture
+
+.PHONY: check-shift-idle check-capture
+
+check-shift-idle:
+	@LEVEL=top MACRO_CHECK=idle OUT=$(SHIFT_IDLE_DIR) NETLIST=$(SHIFT_IDLE_TOP_NETLIST) CHAINS=$(TOP_DIR)/8_cts.chains \
+		SLICE_NETLIST=$(SHIFT_IDLE_SLICE_NETLIST) SLICE_CHAINS=$(SLICE_DIR)/8_cts.chains bash tests/scan/run.sh
+
+check-capture:
+	@OUT=$(CAPTURE_DIR) NETLIST=$(CAPTURE_NETLIST) CHAINS=$(SLICE_DIR)/8_cts.chains bash tests/capture/run.sh
+
+# The same shift on release 1.1's kit-updated netlists must fail on the
+# macros alone, with every chain clean
+.PHONY: check-shift-idle-before
+check-shift-idle-before:
+	@LEVEL=top MACRO_CHECK=idle OUT=$(SHIFT_IDLE_DIR)-before NETLIST=$(ECO_TOP)/final.v CHAINS=$(TOP_DIR)/8_cts.chains \
+		SLICE_NETLIST=$(ECO_SLICE)/final.v SLICE_CHAINS=$(SLICE_DIR)/8_cts.chains bash tests/scan/run.sh \
+		> $(SHIFT_IDLE_DIR)-before.log 2>&1; code=$$?; grep "^macro\|^PASS\|^FAIL" $(SHIFT_IDLE_DIR)-before.log; \
+	if [ $$code -eq 1 ] && grep -q "^FAIL scan top: staging macros not idle in the shift" $(SHIFT_IDLE_DIR)-before.log; then \
+		echo "PASS shift idle before: release 1.1's netlists fail the idle check as expected"; \
+	else echo "FAIL shift idle before: exit $$code, expected the idle failure alone"; exit 1; fi
+
+help::
+	@echo "  check-shift-idle          scan shift of all 36 chains with every staging macro held idle"
+	@echo "  check-shift-idle-before   the same on release 1.1's kit-updated netlists, which must fail it"
+	@echo "  check-capture             one capture edge after each of five slice scan loads, at the staging macros"
+
+# STAGING MACROS IDLE IN SHIFT, RTL
+# Element traffic through the patched RTL's top while scan_en rises and
+# falls, with every macro clock pin and enable checked at every edge. The
+# patched RTL comes from the shift ECO's rule. The mutants of the new gating
+# each run the bench on a scratch copy and must all be killed.
+IDLE_DIR = $(BUILD)/idle
+
+.PHONY: check-idle-rtl check-idle-rtl-verilator check-idle-mutants
+
+check-idle-rtl: shift-eco-rtl
+	@OUT=$(IDLE_DIR)/patched bash tests/idle/run.sh
+
+check-idle-rtl-verilator: shift-eco-rtl
+	@SIM=verilator OUT=$(IDLE_DIR)/verilator bash tests/idle/run.sh
+
+check-idle-mutants: shift-eco-rtl
+	@OUT=$(IDLE_DIR)/mutants python3 tests/idle/mutants.py
+
+help::
+	@echo "  check-idle-rtl            staging macro clocks and enables against scan_en, patched RTL top"
+	@echo "  check-idle-rtl-verilator  the same bench built and run in Verilator"
+	@echo "  check-idle-mutants        mutants of the macro wrapper's gating, each must fail the bench"
