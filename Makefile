@@ -153,11 +153,11 @@ ci:
 
 # SIGN-OFF
 # Every level from RTL to GDS, each level's whole sign-off run under the
-# release bars (the slice
-# first, since the top's needs it), the kit update ECO of each level on its
-# signed-off database with the ECO's own runs, then the project's own
-# checks of the routed design before and after the ECO and the hand-off
-# views of both sets.
+# release bars (the slice first, since the top's needs it), the kit update
+# ECO of each level on its signed-off database and then the shift ECO on
+# the kit update's, each with its own runs, then the project's own checks
+# of the routed design before and after each ECO and the hand-off views of
+# all three sets.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -169,9 +169,14 @@ signoff:
 	signoff run signoff/ssc_slice_eco.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) eco-top
 	signoff run signoff/ssc_top_eco.toml --release -j $(SIGNOFF_JOBS)
+	$(MAKE) shift-eco-slice
+	signoff run signoff/ssc_slice_shift_eco.toml --release -j $(SIGNOFF_JOBS)
+	$(MAKE) shift-eco-top
+	signoff run signoff/ssc_top_shift_eco.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
 	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco hold-ends cell-kinds clock-groups setup-paths
-	$(MAKE) handoff handoff-eco
-	$(MAKE) check-handoff check-handoff-eco
+	$(MAKE) check-shift-eco
+	$(MAKE) handoff handoff-eco handoff-shift-eco
+	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco
 	bash tests/xcheck/run.sh
 	bash tests/reset/run.sh

@@ -188,6 +188,39 @@ help::
 	@echo "  check-shift-idle-before   the same on release 1.1's kit-updated netlists, which must fail it"
 	@echo "  check-capture             one capture edge after each of five slice scan loads, at the staging macros"
 
+# ROUTED DESIGN CHECKS AFTER THE SHIFT ECO
+# The kit update ECO's checks on the shift ECO's final files, with the
+# shift ECO's constraints for flat timing, and the checks of the change
+# itself. Every check runs, and the target fails if any of them fails.
+SHIFT_ECO_CHECK_DIR = $(BUILD)/shift_eco/checks
+SHIFT_ECO_TOP_FILES = $(BUILD)/shift_eco/ssc_top
+SHIFT_ECO_SLICE_FILES = $(BUILD)/shift_eco/ssc_slice
+
+.PHONY: check-shift-eco clock-report-shift-eco
+check-shift-eco:
+	@failed=0; \
+	OUT=$(SHIFT_ECO_CHECK_DIR)/flat TIMER=$(LAYOUT_TOOL) SDC=$(CONSTRAINTS)/ssc_top_shift_eco.sdc \
+		TOP_NETLIST=$(SHIFT_ECO_TOP_FILES)/final.v SLICE_NETLIST=$(SHIFT_ECO_SLICE_FILES)/final.v \
+		TOP_SPEF=$(SHIFT_ECO_TOP_FILES)/final.spef SLICE_SPEF=$(SHIFT_ECO_SLICE_FILES)/final.spef bash tests/flat/run.sh || failed=1; \
+	OUT=$(SHIFT_ECO_CHECK_DIR)/vt SLICE_DEF=$(SHIFT_ECO_SLICE_FILES)/final.def SLICE_NETLIST=$(SHIFT_ECO_SLICE_FILES)/final.v \
+		TOP_DEF=$(SHIFT_ECO_TOP_FILES)/final.def TOP_NETLIST=$(SHIFT_ECO_TOP_FILES)/final.v bash tests/vt/run.sh || failed=1; \
+	CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DB=$(SHIFT_ECO_SLICE_FILES)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory clock-report-shift-eco || failed=1; \
+	$(MAKE) --no-print-directory check-shift-idle || failed=1; \
+	$(MAKE) --no-print-directory check-shift-idle-before || failed=1; \
+	$(MAKE) --no-print-directory check-capture || failed=1; \
+	$(MAKE) --no-print-directory check-idle-rtl || failed=1; \
+	$(MAKE) --no-print-directory check-idle-mutants || failed=1; \
+	$(MAKE) --no-print-directory shift-eco-equiv shift-eco-equiv-faults || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL shift eco checks: see the lines above"; exit 1; fi; \
+	echo "PASS shift eco checks: flat timing, SLVT share, floorplan, clock report, macros idle in shift and in capture, RTL bench and mutants, equivalence"
+
+clock-report-shift-eco:
+	$(call clock_report,$(SHIFT_ECO_TOP_FILES),$(SHIFT_ECO_SLICE_FILES),$(SHIFT_ECO_CHECK_DIR)/clock)
+
+help::
+	@echo "  check-shift-eco           the routed design checks and the checks of the change on the shift ECO's final files"
+
 # STAGING MACROS IDLE IN SHIFT, RTL
 # Element traffic through the patched RTL's top while scan_en rises and
 # falls, with every macro clock pin and enable checked at every edge. The

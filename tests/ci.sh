@@ -56,15 +56,27 @@ layout_group() {
     --early build/ssc_top/1_synth.v --out "$OUT/signoff/ssc_top-early"
 }
 
+# Release 1.2: the patched RTL's descriptions and benches at both levels,
+# and the staging macro bench against scan_en
+shift_eco_group() {
+  step shift shift-eco-rtl make shift-eco-rtl || return
+  step shift shift-eco-slice-function signoff_partial signoff/ssc_slice_shift_eco.toml \
+    --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_slice_shift_eco-function"
+  step shift shift-eco-top-function signoff_partial signoff/ssc_top_shift_eco.toml \
+    --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_top_shift_eco-function"
+  step shift idle-rtl make check-idle-rtl
+}
+
 slice_function &
 top_function &
 layout_group &
+shift_eco_group &
 wait
 
-cat "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result 2>/dev/null
+cat "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result 2>/dev/null
 passed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^PASS")
 failed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^FAIL")
-expected=9
+expected=13
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps did not run, after a failed step before them"
