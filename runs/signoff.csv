@@ -26,6 +26,20 @@ ssc_slice_eco,synth_cells,24271
 ssc_slice_eco,timed_endpoints,27556
 ssc_slice_eco,utilization_spec_pct,52.8284
 ssc_slice_eco,wire_length_um,180740
+ssc_slice_shift_eco,bench_elements_per_cycle,1
+ssc_slice_shift_eco,cell_area_um2,4193.7
+ssc_slice_shift_eco,core_area_um2,8350.43
+ssc_slice_shift_eco,die_area_um2,12397.8
+ssc_slice_shift_eco,excepted_endpoints,0
+ssc_slice_shift_eco,exceptions,3
+ssc_slice_shift_eco,hold_slack_ns,0.009783
+ssc_slice_shift_eco,period_ns,0.943
+ssc_slice_shift_eco,power_mw,44.6441
+ssc_slice_shift_eco,setup_slack_ns,0.143925
+ssc_slice_shift_eco,synth_cells,23924
+ssc_slice_shift_eco,timed_endpoints,27556
+ssc_slice_shift_eco,utilization_spec_pct,52.8555
+ssc_slice_shift_eco,wire_length_um,180909
 ssc_top,bench_elements_per_cycle,8
 ssc_top,cell_area_um2,3952.54
 ssc_top,core_area_um2,139195

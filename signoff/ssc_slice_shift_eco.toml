@@ -119,3 +119,17 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# The shift ECO moves and removes no start cell, and adds only the gated
+# enables of the nine staging macros.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 46
