@@ -115,3 +115,64 @@ reads the start with the updated LEFs.
 
 ``make signoff`` runs both ECOs and their whole runs after the normal
 runs.
+
+Shift ECO (release 1.2)
+-----------------------
+
+The second ECO takes the staging macros out of scan shift. It is a
+functional change made on the kit-updated, signed-off databases of
+release 1.1, so rtl/ and the layout scripts of release 1.1 stay as they
+are and still rebuild it. The RTL change is ``eco/staging_idle.patch``,
+which ``make`` applies to a copy of rtl/ in ``build/shift_eco/rtl``. Both
+levels' design descriptions of release 1.2 are written by ``make`` and
+name that copy, and the patched slice is synthesized again as release 1.1
+was, with the kit update's replacements, for sign-off's equivalence and
+gate simulation.
+
+The base has no spare cells, so this is an all-layer ECO with the
+placement kept, not a metal-only one. ``flow/shift_eco.tcl`` adds, at each
+of the nine staging macro wrappers of the slice:
+
+- an inverter of the scan enable, fed from the net that drove the gates'
+  test pins,
+- an AND of that with each enable net that reaches a macro gate or the
+  macro (three a wrapper, four where the write enable reaches the gate
+  and the macro on separate buffered nets),
+- a tie-low cell on both gates' test pins.
+
+That is 46 cells a slice. They are placed beside the wrapper's read gate.
+Fill and decap cells within 1.5 um of it give way (277 a slice), every
+start cell is locked while the new cells are legalized, and fill returns
+after routing. Only the 78 nets whose pins changed lose their wires and
+are routed again. Detailed routing, fill, the GDS, extraction with the
+updated rules and the timing views (one corner a session) follow
+(``flow/shift_eco_route.tcl``).
+
+The top keeps the kit update ECO's netlist, DEF, wires and SPEF. It reads
+the new slice's abstract, which must equal the old one byte for byte, and
+its timing views, and its GDS is merged again with the new slice's
+(``flow/shift_eco_top.tcl``). No top change was needed.
+
+Shift timing
+~~~~~~~~~~~~
+
+The ``shift`` mode of release 1.1 holds ``scan_en`` at 1 on the port. With
+the macro gates' enables on ``scan_en`` that stops every macro clock at its
+gate: on an edited slice netlist, 9 ``rclk`` pins came out unclocked and
+1,516 endpoints unconstrained (r25). The shift ECO's constraints
+(``constraints/ssc_slice_shift_eco.sdc`` and ``ssc_top_shift_eco.sdc``)
+therefore hold the scan flip-flops' and the other clock gates' test pins
+at 1 and leave the port free at the scan budget, 2 ns of the 10 ns period
+with a minimum of 0. The macro pins stay clocked as though the gates were
+open, which is pessimistic, and the new path from ``scan_en`` into the
+gates is timed for setup and hold at every level and flat.
+
+Sign-off
+~~~~~~~~
+
+``signoff/ssc_slice_shift_eco.toml`` and ``signoff/ssc_top_shift_eco.toml``
+include the same locked limits and read the updated kit, as the kit
+update configurations do. Their frozen tables start from the kit update
+ECO's final DEFs. The slice keeps its ports, pins, pin order, outline,
+placement and clock tree, and the top keeps its ports, netlist, logic,
+clock tree, placement, pins, pin order and outline.

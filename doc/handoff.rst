@@ -17,6 +17,9 @@ which name the set ``eco``, the ECO's folders, its final database
 ``6_final`` and the updated kit (``HANDOFF_SET``, ``HANDOFF_SLICE_DIR``,
 ``HANDOFF_TOP_DIR``, ``HANDOFF_DB`` and ``HANDOFF_KIT``). That set is
 timed on the updated kit's Liberty and extracted with its raised rules.
+The set after the shift ECO of release 1.2 is ``shift_eco``, written by
+``make handoff-shift-eco`` and checked by ``make check-handoff-shift-eco``.
+It also names the shift ECO's constraints (``HANDOFF_SDC_SUFFIX``).
 
 The views are written from the routed database as it stands. The
 targets build no layout stage and fail on a missing source file. A
@@ -247,7 +250,9 @@ Checks
   and taps
 - each SPEF names the level and holds nets
 - each SDC names only the level's ports, and only pins of the netlist's
-  instances, and holds ``scan_en`` at 0 in func and at 1 in shift
+  instances, and holds ``scan_en`` at 0 in func and at 1 in shift, or
+  for the set ``shift_eco`` leaves the port free in shift and holds
+  every test pin but the staging macro gates' at 1
 - each SDC is read by the timer on the level's netlist without an error
   or a warning, with the SS cell Liberty of the kit that the sessions
   read and, at the top, the slice's SS model of the same set
@@ -258,3 +263,25 @@ Checks
 
 The check reads the set as it stands, with the session logs in
 ``work/LEVEL``, and builds nothing.
+
+Set after the shift ECO
+-----------------------
+
+The set ``shift_eco`` of release 1.2 has the files, ports, pins, pin
+order, outline and abstract of the set ``eco``. The slice's abstract is
+the same file byte for byte. It differs in the following:
+
+- the slice's netlist, DEF and GDS hold the 46 cells of the shift ECO
+  (an inverter, three or four ANDs and a tie-low at each staging macro
+  wrapper), and fill gave way to them; the top's netlist, DEF and SPEF
+  are the set ``eco``'s, and its GDS holds the new slice
+- the slice's timing models carry the new path from ``scan_en`` into the
+  macro gates, as setup and hold arcs on ``scan_en`` against ``clk``
+- the shift SDC of both levels leaves ``scan_en`` free at the scan budget
+  and holds every scan flip-flop's and clock gate's test pin at 1 (6,176
+  in the slice), all but the staging macro gates', whose test pins are
+  tied low. An integrator who holds ``scan_en`` at 1 in shift stops the
+  macro clocks at their gates and leaves the macro pins unchecked.
+- the func figures of both levels are those of the set ``eco``; shift
+  setup in the slice's session falls from +7,701.5 to +7,446.7 ps, on
+  the new ``scan_en`` paths

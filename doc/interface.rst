@@ -30,6 +30,13 @@ reset must be held low for at least 16 ``clk`` cycles (``rst_n``) or 4
 order or together. With ``scan_en`` low, the scan ports have no effect
 on the function.
 
+From release 1.2 the staging macros are idle while ``scan_en`` is high:
+no macro clock pin toggles and no macro is read or written, so shift
+draws no macro power. When ``scan_en`` falls, the macros work as in
+function from the next ``clk`` edge on, which then reads or writes a
+macro if the loaded state enables it. ``scan_en`` is timed as a scan
+input with 20% of the 10 ns shift period in both directions.
+
 The synchronizer and the reset pipeline to the slices delay a reset's
 effect. From the fifth ``clk`` edge after ``rst_n`` falls, ``elem_ready``
 and ``elem_flush_done`` are low, and from the tenth every ``l2_valid`` is

@@ -177,6 +177,13 @@ its domain is in reset, so gated state sees the synchronous reset. The
 macro gates are not, since a macro holds no state that a reset must
 clear and its enables are low in reset.
 
+From release 1.2 the macro gates take ``scan_en`` on their enables and
+not on their test enables, which are tied low. Each gate's enable, and
+the macro's own read or write enable, is the port's enable ANDed with the
+inverted ``scan_en``. The macros are then idle in scan shift, because no
+scan flip-flop sits behind their gates. Release 1.2 makes this change as
+an ECO on the kit-updated layouts of release 1.1 (see Scan).
+
 Floorplan
 ---------
 
@@ -319,3 +326,23 @@ run, and the runs in order of location, so that it changes clock branch
 only between runs. Once the clock tree is built, each run is ordered by
 its leaf buffers. No chain ends on a synchronizer's first stage. Scan
 ports stand in the RTL, outputs tied low until the chains are stitched.
+
+The staging macros take no part in scan from release 1.2. The table
+gives their behaviour around a shift.
+
+==================================== ============================================
+Phase                                Staging macros
+==================================== ============================================
+Shift (``scan_en`` high)             No edge on ``rclk`` or ``wclk``, ``ren_in``
+                                     and ``wen_in`` low. Contents and read data
+                                     hold their last values.
+Capture (``scan_en`` low)            Read and written as in function, from the
+                                     enables that the loaded flip-flops give.
+First edge after ``scan_en`` falls   A port enable that is high writes or reads
+                                     at this edge. ``scan_en`` must settle within
+                                     the scan budget of 2 ns (20% of the 10 ns
+                                     shift period) ahead of it.
+==================================== ============================================
+
+Read data of an address that no capture has written is unknown to a
+pattern generator, since shift no longer writes the macros.
