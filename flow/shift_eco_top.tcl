@@ -24,7 +24,10 @@ read_built_constraints
 source $::env(FLOW_DIR)/report.tcl
 report_corners $repair_corners
 
-foreach name {6_final.odb final.def final.v final.spef} {
+# The DEF is written again from the layout as read on the new abstract.
+# It differs from the kit update ECO's in the order of group members only.
+write_def [stage_path final.def]
+foreach name {6_final.odb final.v final.spef} {
   file copy -force $top_start/$name [stage_path $name]
 }
 

@@ -68,3 +68,17 @@ ssc_top_eco,setup_slack_ns,0.108908
 ssc_top_eco,synth_cells,15452
 ssc_top_eco,timed_endpoints,28666
 ssc_top_eco,wire_length_um,555844
+ssc_top_shift_eco,bench_elements_per_cycle,8
+ssc_top_shift_eco,cell_area_um2,4108.28
+ssc_top_shift_eco,core_area_um2,139195
+ssc_top_shift_eco,die_area_um2,140907
+ssc_top_shift_eco,excepted_endpoints,324
+ssc_top_shift_eco,exceptions,9
+ssc_top_shift_eco,hold_slack_ns,0.009542
+ssc_top_shift_eco,max_delays_ns,0.943
+ssc_top_shift_eco,period_ns,0.943
+ssc_top_shift_eco,power_mw,383.526
+ssc_top_shift_eco,setup_slack_ns,0.108908
+ssc_top_shift_eco,synth_cells,15452
+ssc_top_shift_eco,timed_endpoints,28666
+ssc_top_shift_eco,wire_length_um,555844
