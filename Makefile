@@ -175,7 +175,7 @@ signoff:
 	signoff run signoff/ssc_top_shift_eco.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
 	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco hold-ends cell-kinds clock-groups setup-paths
-	$(MAKE) check-shift-eco
+	$(MAKE) check-shift-eco check-shift-power
 	$(MAKE) handoff handoff-eco handoff-shift-eco
 	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco
 	bash tests/xcheck/run.sh

@@ -243,3 +243,30 @@ help::
 	@echo "  check-idle-rtl            staging macro clocks and enables against scan_en, patched RTL top"
 	@echo "  check-idle-rtl-verilator  the same bench built and run in Verilator"
 	@echo "  check-idle-mutants        mutants of the macro wrapper's gating, each must fail the bench"
+
+# SHIFT POWER
+# Scan shift power of the whole design at TT and 10 ns, before and after the
+# staging macros leave the shift, each from its own netlists' activity. The
+# top is release 1.1's kit-updated netlist on both sides. Until the ECO's
+# slice is routed, SHIFT_POWER_AFTER_SLICE_NETLIST and _SPEF on the command
+# line name a stand-in. Like the routed design checks, this target builds
+# nothing and fails on a file that is missing.
+SHIFT_POWER_TOP ?= $(BUILD)/eco/ssc_top
+SHIFT_POWER_BEFORE_SLICE ?= $(BUILD)/eco/ssc_slice
+SHIFT_POWER_AFTER_SLICE_NETLIST ?= $(BUILD)/shift_eco/ssc_slice/final.v
+SHIFT_POWER_AFTER_SLICE_SPEF ?= $(BUILD)/shift_eco/ssc_slice/final.spef
+SHIFT_POWER_THREADS ?= 4
+SHIFT_POWER_OUT ?= $(BUILD)/shift_power
+
+.PHONY: check-shift-power
+check-shift-power:
+	@OUT=$(SHIFT_POWER_OUT) TIMER=$(LAYOUT_TOOL) THREADS=$(SHIFT_POWER_THREADS) KIT=$(KIT_UPDATE_DIR) SDC=$(CONSTRAINTS)/ssc_top.sdc \
+		TOP_CHAINS=$(TOP_DIR)/8_cts.chains SLICE_CHAINS=$(SLICE_DIR)/8_cts.chains \
+		BEFORE_TOP_NETLIST=$(SHIFT_POWER_TOP)/final.v BEFORE_TOP_SPEF=$(SHIFT_POWER_TOP)/final.spef \
+		BEFORE_SLICE_NETLIST=$(SHIFT_POWER_BEFORE_SLICE)/final.v BEFORE_SLICE_SPEF=$(SHIFT_POWER_BEFORE_SLICE)/final.spef \
+		AFTER_TOP_NETLIST=$(SHIFT_POWER_TOP)/final.v AFTER_TOP_SPEF=$(SHIFT_POWER_TOP)/final.spef \
+		AFTER_SLICE_NETLIST=$(SHIFT_POWER_AFTER_SLICE_NETLIST) AFTER_SLICE_SPEF=$(SHIFT_POWER_AFTER_SLICE_SPEF) \
+		bash tests/shift_power/run.sh
+
+help::
+	@echo "  check-shift-power         scan shift power at TT, before and after the staging macros leave the shift"
