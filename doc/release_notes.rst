@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the staging macros idle in scan shift. In release 1.1
+both clock gates of every staging macro took ``scan_en`` on their test
+enables, so during shift all 144 macro clock pins toggled every cycle and
+the macros were read and written with the shifting data. From release
+1.2 each macro gate's enable, and the macro's own read and write enable,
+is the port's enable ANDed with the inverted ``scan_en``, and the gates'
+test enables are tied low. Every other clock gate keeps ``scan_en``.
+
+The change was made the way a late fix is taken after sign-off: as a
+functional ECO on the kit-updated, signed-off databases of release 1.1.
+rtl/ and the benches stay as they were, the RTL change is
+``eco/staging_idle.patch``, which ``make`` applies to a copy, and release
+1.1 and 1.0 still build from their tags. The slice gains 46 cells (an
+inverter, three or four ANDs and a tie-low at each of its nine macro
+wrappers), placed beside the macros' clock gates with every other cell
+where it was, and 84 nets were routed again. The top keeps its netlist,
+placement and wires and takes the slice's new views and layout. Figures
+below are from the build of commit 8f62634 (r25).
+
+What changed
+~~~~~~~~~~~~
+
+- The staging macros see no clock edge and no enable in shift, and work
+  as in function from the first edge after ``scan_en`` falls
+  (Specification, Scan; Interface, Clocks and resets).
+- The ``shift`` constraints of both new configurations hold the scan
+  flip-flops' and the other gates' test pins at 1 and leave ``scan_en``
+  free at the scan budget, so the macro pins stay clocked and the new
+  path from ``scan_en`` into the macro gates is timed. Holding the port at
+  1, as release 1.1 did, would stop every macro clock at its gate.
+- New sign-off configurations ``ssc_slice_shift_eco`` and
+  ``ssc_top_shift_eco``, with the same locked limits, the updated kit,
+  release 1.2 design descriptions that name the patched RTL, and frozen
+  tables with goals on the frozen figures.
+- A third hand-off set, ``shift_eco`` (doc/handoff.rst).
+- Own checks of the change: the idle shift of all 36 chains, which
+  release 1.1's netlists fail, a capture check of five scan loads, an RTL
+  bench of every macro pin against ``scan_en`` with its mutants, and two
+  equivalence proofs.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures after the kit update (r23 for release 1.1, r25 for
+release 1.2), setup at SS and hold at FF.
+
+============================ ============== ============== ==========
+Figure                       1.1 ECO        1.2            Target
+============================ ============== ============== ==========
+Setup, slice                 +144.4 ps      +143.9 ps      +139.4 ps
+Setup, top                   +108.9 ps      +108.9 ps      +103.9 ps
+Setup, flat (own check)      +95.9 ps       +95.7 ps       +90.9 ps
+Hold, slice / top / flat     +9.8 / +9.5 /  +9.8 / +9.5 /  +7.8 ps
+                             +10.0 ps       +10.0 ps
+Insertion, skew (flat)       446.6, 35.8 ps 446.6, 35.8 ps 600, 100 ps
+Power, slice                 44.63 mW       44.64 mW       +/-0.5%
+Power, top and slices        383.42 mW      383.53 mW      +/-0.5%
+Slice utilization            52.83%         52.86%         52 to 54%
+IR drop, slice / top         0.45 / 1.82%   0.45 / 1.82%   0.8 / 2.2%
+Macro clock pins toggling    144 of 144     0 of 144       0
+in shift
+============================ ============== ============== ==========
+
+Shift power, the project's own estimate from each netlist's activity in
+the same shift of all 36 chains, flat at TT and 10 ns (r25):
+
+============================ ========== ========== ==========
+Shift power                  1.1 ECO    1.2        Saving
+============================ ========== ========== ==========
+Design                       73.97 mW   34.77 mW   39.20 mW
+One slice                    8.85 mW    3.95 mW    4.90 mW
+Macros, design               38.85 mW   0.00 mW    38.85 mW
+Macro clock pins, design     38.74 mW   0.00 mW    38.74 mW
+============================ ========== ========== ==========
+
+The saving is 1.3% above the earlier estimate of 38.7 mW, which priced
+every macro clock pin at every cycle: in release 1.1 the macros' other
+pins and outputs add 0.12 mW and the clock group 0.35 mW, where the
+macro gates and their output nets no longer switch. The macro's
+Liberty gives its buses 6.25 mW more in both cases, which the timer
+leaves out. Both figures are estimates, since the macro has a typical
+view only.
+
+Weaknesses
+~~~~~~~~~~
+
+- The ``shift`` timing of release 1.2 clocks the macro pins as though
+  their gates were open, which is pessimistic by design.
+- A pattern generator sees the macros' read data as unknown until a
+  capture has written the address, since shift no longer writes them.
+- The capture check runs at slice level, without a read-back through the
+  macro model, and five of the eight data macros never write in its
+  loads. The RTL bench checks every macro, but models the other gates
+  with their test enables held off.
+- The top's DEF in release 1.2 is written again by its stage and differs
+  from release 1.1's only in the order of group members; sign-off's
+  frozen check refuses a start that is the final file itself.
+- The weaknesses of release 1.1 stay, except the shift power of the open
+  macro gates, which this release removes.
+
 Release 1.1
 -----------
 

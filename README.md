@@ -16,47 +16,46 @@ column on the west edge, and the clock trunk (yellow) up the input column
 and along the spine to the slices. The routed slice is in
 [doc/images/ssc_slice_routed.png](doc/images/ssc_slice_routed.png).
 
-**Status: Release 1.1**, commit e9a9f52 (tag `release-1.1`). `make
-signoff` on a clean clone of that commit, made beside the working
-checkout so that the lock was judged (run r24, 96 minutes, 8 threads),
-ended SIGNOFF PASS under `signoff run --release` for `ssc_slice`,
-`ssc_top`, `ssc_slice_eco` and `ssc_top_eco`, with every own check and
-both hand-off sets passing and all 55 recorded figures reproduced.
-Release 1.1 changes the layout only: the scan chains are stitched by
-clock gate and ordered by clock leaf, the top's gated groups are balanced
-through their gates, hold is repaired on the extracted wires alone at the
-top, and the element ports' shared wires carry no hold padding. The
-release notes are in doc/release_notes.rst, and the figures below come
-from the build of commit 1c6b3b4, which the release rebuilds exactly.
+**Status: Release 1.2** (tag `release-1.2`). Release 1.2 keeps the
+staging macros idle in scan shift: each macro clock gate's enable, and
+the macro's own read and write enable, is the port's enable ANDed with
+the inverted `scan_en`, and the gates' test enables are tied low. The
+change is a functional ECO on the kit-updated, signed-off databases of
+release 1.1. rtl/ and the benches stay as release 1.1 built them, the RTL
+change is `eco/staging_idle.patch`, which make applies to a copy, and the
+slice gains 46 cells beside its macros' clock gates with every other cell
+in place. The top keeps its netlist, placement and wires. The figures
+below come from the build of commit 8f62634 (run r25, shift power on commit fe900b0); the release run
+is recorded under Release runs. The release notes are in
+doc/release_notes.rst.
 
-## Release 1.1 against Release 1.0
+## Release 1.2 against Release 1.1
 
-Sign-off figures at SS (setup) and FF (hold), from runs r20 (1.0) and
-r23 (1.1), and cell counts from `make cell-kinds` (r19 and r22).
+Sign-off figures after the kit update, setup at SS and hold at FF, from
+runs r23 (1.1) and r25 (1.2). Shift power is the project's own estimate
+(`make check-shift-power`), flat at TT and 10 ns.
 
-| Figure | 1.0 | 1.1 | 1.0 after the ECO | 1.1 after the ECO |
-|---|---|---|---|---|
-| Setup, slice | +134.8 ps | +152.1 ps | +71.5 ps | +144.4 ps |
-| Setup, top | +91.3 ps | +104.0 ps | +70.1 ps | +108.9 ps |
-| Setup, flat (own check) | +76.5 ps | +94.6 ps | +58.5 ps | +95.9 ps |
-| Hold at FF, slice | +7.8 ps | +9.3 ps | +7.8 ps | +9.8 ps |
-| Hold at FF, top | +8.8 ps | +9.7 ps | +8.5 ps | +9.5 ps |
-| Hold cells, slice | 2,553 | 631 | 2,976 | 655 |
-| Hold cells, top | 6,728 | 2,494 | 7,359 | 2,616 |
-| Standard cells, slice | 26,129 | 24,281 | 28,828 | 26,598 |
-| Standard cells, top | 29,900 | 25,507 | 30,852 | 26,252 |
-| Standard cells, design | 238,932 | 219,755 | 261,476 | 239,036 |
-| Scan repeaters, top | 201 | 136 | 201 | 136 |
-| Power, slice | 44.31 mW | 44.47 mW | 44.47 mW | 44.63 mW |
-| Power, top with its slices | 379.29 mW | 380.36 mW | 381.98 mW | 383.42 mW |
-| Clock insertion, skew (flat) | 420.4, 34.7 ps | 427.0, 32.4 ps | 433.3, 35.0 ps | 446.6, 35.8 ps |
-| Slice utilization | 53.18% | 52.39% | 53.79% | 52.83% |
+| Figure | 1.1 after the ECO | 1.2 | Target |
+|---|---|---|---|
+| Setup, slice | +144.4 ps | +143.9 ps | within 5 ps |
+| Setup, top | +108.9 ps | +108.9 ps | within 5 ps |
+| Setup, flat (own check) | +95.9 ps | +95.7 ps | within 5 ps |
+| Hold at FF, slice / top / flat | +9.8 / +9.5 / +10.0 ps | +9.8 / +9.5 / +10.0 ps | at least +7.8 ps |
+| Clock insertion, skew (flat) | 446.6, 35.8 ps | 446.6, 35.8 ps | 600, 100 ps |
+| Power, slice | 44.63 mW | 44.64 mW | within 0.5% |
+| Power, top with its slices | 383.42 mW | 383.53 mW | within 0.5% |
+| Shift power, design | 73.97 mW (slice 8.85) | 34.77 mW (slice 3.95) | macro clock pins' share 0 |
+| Macro clock pins toggling in shift | 144 of 144 | 0 of 144 | 0 |
+| Slice utilization | 52.83% | 52.86% | 52 to 54% |
+| IR drop, slice / top | 0.45 / 1.82% | 0.45 / 1.82% | 0.8 / 2.2% |
+| Standard cells, slice | 26,598 | 26,644 | -- |
+| Cells added / moved / nets rerouted, slice | -- | 46 / 0 / 84 | start cells kept |
 
-Every numeric target of this release is met. One aim is met only in
-part: the top's gated `u_input` groups are balanced on the tree's
-estimate but still stand +5.5 ps after the registers they feed at FF on
-the extracted wires, as in release 1.0, while the hold cells between the
-top's registers fell from 1,173 to 55 (r22).
+Every target of the specification is met as in release 1.1, and every
+target of the change is met. The `shift` timing of release 1.2 clocks the
+macro pins as though their gates were open, which is pessimistic by
+design, and a pattern generator must treat the macros' read data as
+unknown until a capture has written the address.
 
 ## Targets and results
 
@@ -84,6 +83,7 @@ rests on the staging macro's typical-only Liberty view is an estimate.
 | DRC and LVS | no marker beyond a stock block's | clean at both levels, the deck on a sample of 10 um windows, and on two further draws of each level | r24 | met |
 | Cells | 26,000 a slice, 16,000 top, about 224,000 | routed standard cells 24,281 a slice and 25,507 top (219,755 in all); synthesis 21,997 and 15,208 | r22 | placed and routed; the top over its estimate by port, repair and hold cells |
 | Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +144.4 ps slice, +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps; insertion 446.6 ps, skew 35.8 ps; utilization 52.83% | r23, r22 | met |
+| Staging macros idle in shift (release 1.2) | no macro clock edge, enables low in shift; macros work from the first capture edge; every target kept | 0 of 144 macro clock pins toggle in the shift of all 36 chains (144 of 144 in release 1.1); capture check and RTL bench pass; setup +143.9 ps slice, +108.9 ps top, +95.7 ps flat; hold +9.8, +9.5 and +10.0 ps; shift timed at both levels with nothing unclocked; power within 0.03% | r25 | met |
 
 ## Closed and open
 
@@ -111,15 +111,25 @@ Closed:
   spaced by slew (r22); the clock-group and setup-path reports, and
   routed and hold-cell pictures of both levels before and after this
   release (doc/images).
+- Release 1.2: the staging macros idle in scan shift, as a functional ECO
+  on the kit-updated databases (doc/eco.rst), with its review
+  (doc/design_review.rst), shift constraints, sign-off configurations
+  `ssc_slice_shift_eco` and `ssc_top_shift_eco`, own checks (`make
+  check-shift-eco`, `make check-shift-power`), the hand-off set
+  `shift_eco` and the picture doc/images/ssc_slice_shift_eco.png (r25).
 
 Open: signoff/pending holds no row.
 
 Weaknesses seen and not yet acted on:
 
-- During scan shift the staging macros' clock gates are open and their
-  enables follow the shifting data, which costs shift power: an estimate
-  of 39 mW at 10 ns from the macro's Liberty (r19). The RTL stays as it
-  is.
+- Release 1.2's `shift` timing clocks the macro pins as though their
+  gates were open, which is pessimistic, and its top DEF is written again
+  by its stage, differing from release 1.1's only in the order of group
+  members, because sign-off's frozen check refuses a start that is the
+  final file itself.
+- The capture check of release 1.2 runs at slice level without a
+  read-back, and the RTL bench models the other gates with their test
+  enables held off (tests/capture, tests/idle).
 - The element inputs carry 2,425 of the top's 2,494 hold cells, one delay
   cell for each entry load: their budgets start at the register nearest
   the mean arrival with no reconvergence credit, so the 5% derates alone
@@ -148,12 +158,14 @@ top) is a ceiling at twice the requirements' estimates, not the planned
 size, and against those estimates the slice synthesizes to 21,997 cells
 and the top to 15,208 (26,000 and 16,000 estimated).
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 stays buildable from its commit: `git clone` the project
-beside the shared lock folder, `git checkout release-1.0` (commit
-1d9b186) and run `make signoff`, which rebuilds it and its sign-off in
-about 104 minutes (r21). `signoff lock` passes on such a clone (r24).
+Releases 1.1 and 1.0 stay buildable from their tags: `git clone` the
+project beside the shared lock folder, `git checkout release-1.1` (commit
+e9a9f52) or `release-1.0` (commit 1d9b186) and run `make signoff`, which
+rebuilds it and its sign-off in about 96 minutes (r24) or 104 minutes
+(r21). The RTL of release 1.2 is release 1.1's with the patch in eco/,
+and its make rebuilds release 1.1's databases unchanged on the way.
 
 ## RTL freeze
 
@@ -179,6 +191,10 @@ of the L2 buffers, a layout change.
     make cell-kinds    # routed cells by kind, hold cells by path
     make clock-groups  # each gated group's clock arrival against the registers it feeds
     make setup-paths   # the five worst setup paths after the ECO, each level and flat
+    make shift-eco-slice shift-eco-top  # the shift ECO of release 1.2 on the kit update ECO's databases
+    make check-shift-eco  # the routed checks and the checks of the change after the shift ECO
+    make check-shift-power  # shift power before and after the shift ECO, flat at TT and 10 ns
+    make handoff-shift-eco  # the hand-off set after the shift ECO
     make routed-pictures  # routed and hold-cell pictures of both levels into doc/images
 
 The test command is `make ci`. It runs sign-off's lock, design, bench,
@@ -205,7 +221,8 @@ folder elsewhere.
 - `rtl/` the RTL, one module per file; `tb/` the benches and simulation
   models; `model/` the reference model and the ordering models.
 - `constraints/` the SDC of each level; `flow/` the layout scripts and
-  settings; `tools/` the tool layer.
+  settings; `tools/` the tool layer; `eco/` the RTL patch of release
+  1.2's shift ECO.
 - `signoff/` the sign-off configurations, limits, pending list and report
   excerpts; `designs/` the design descriptions; `tests/` the project's
   own checks and case lists.
