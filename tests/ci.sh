@@ -57,9 +57,10 @@ layout_group() {
 }
 
 # Release 1.2: the patched RTL's descriptions and benches at both levels,
-# and the staging macro bench against scan_en
+# and the staging macro bench against scan_en. The configurations name
+# the updated kit's Liberty, which the kit update step writes.
 shift_eco_group() {
-  step shift shift-eco-rtl make shift-eco-rtl || return
+  step shift shift-eco-rtl make shift-eco-rtl kit-update || return
   step shift shift-eco-slice-function signoff_partial signoff/ssc_slice_shift_eco.toml \
     --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_slice_shift_eco-function"
   step shift shift-eco-top-function signoff_partial signoff/ssc_top_shift_eco.toml \
