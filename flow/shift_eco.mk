@@ -126,7 +126,7 @@ $(SHIFT_ECO_SLICE)/1_synth.v: $(SHIFT_ECO_SLICE)/1_synth.sig
 
 .PHONY: shift-eco-slice
 shift-eco-slice: $(addprefix $(SHIFT_ECO_SLICE)/final.,def v gds spef) $(SHIFT_ECO_SLICE_VIEWS) $(SHIFT_ECO_SLICE)/start.def \
-		$(SHIFT_ECO_SLICE)/1_synth.v
+		$(SHIFT_ECO_SLICE)/1_synth.v $(SHIFT_ECO_DESIGNS)
 	@$(call count_withdrawn,$(SHIFT_ECO_SLICE)/1_synth.v)
 	@$(call count_withdrawn,$(SHIFT_ECO_SLICE)/final.v)
 
@@ -159,7 +159,7 @@ $(addprefix $(SHIFT_ECO_TOP)/,6_final.odb final.def final.v final.spef): $(SHIFT
 	@test -f $@
 
 .PHONY: shift-eco-top
-shift-eco-top: $(addprefix $(SHIFT_ECO_TOP)/final.,def v gds spef)
+shift-eco-top: $(addprefix $(SHIFT_ECO_TOP)/final.,def v gds spef) $(SHIFT_ECO_DESIGNS)
 
 help::
 	@echo "  shift-eco-top             the kit-updated top on the new slice's views and GDS, into $(SHIFT_ECO_TOP)"
