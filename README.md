@@ -26,7 +26,7 @@ change is `eco/staging_idle.patch`, which make applies to a copy, and the
 slice gains 46 cells beside its macros' clock gates with every other cell
 in place. The top keeps its netlist, placement and wires. The figures
 below come from the build of commit 8f62634 (run r25, shift power on commit fe900b0); the release run
-is recorded under Release runs. The release notes are in
+is r26. The release notes are in
 doc/release_notes.rst.
 
 ## Release 1.2 against Release 1.1
@@ -198,17 +198,23 @@ of the L2 buffers, a layout change.
     make routed-pictures  # routed and hold-cell pictures of both levels into doc/images
 
 The test command is `make ci`. It runs sign-off's lock, design, bench,
-mutant and coverage checks of both levels, the slice's flow through detailed placement
-with its constraint, equivalence and floorplan checks, and the early
-sign-off run of both levels. It took 17 minutes 53 seconds on 15 cores
-on commit e9a9f52, beside the release run; the top's mutants are the
-longest step (17 minutes) and the other groups run beside them.
+mutant and coverage checks of both levels, the slice's flow through
+detailed placement with its constraint, equivalence and floorplan checks,
+the early sign-off run of both levels, and for release 1.2 the patched
+RTL's design and bench runs at both levels and the RTL idle bench. It
+passed its 13 steps in 17 minutes 26 seconds on 15 cores on commit
+f6763ed, with an empty HOME, beside the release run; the top's mutants
+are the longest step and the other groups run beside them.
 
-`make signoff` ran as one command on a clean clone of commit e9a9f52
-(run r24) in 96 minutes on 15 cores with `THREADS=8` and
-`SIGNOFF_JOBS=8`, with CI beside it for its first 18 minutes. The clone
-sat beside the working checkout, so its lock check was judged and
-passed.
+`make signoff` was run on a clean clone of release 1.2 beside the working
+checkout (run r26), with `THREADS=8` and `SIGNOFF_JOBS=8`. On commit
+1a2a174 it passed the four runs of release 1.1's configurations and
+stopped at the fifth, because the shift ECO's targets did not write the
+design descriptions. After the fix (commit 73f3671) the rest of its
+recipe ran in the same clone and build: all six configurations ended
+SIGNOFF PASS under `--release`, every own check and all three hand-off
+sets passed, and all 83 recorded figures were reproduced, in 143 minutes
+in all.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
