@@ -36,11 +36,12 @@ SYNTH_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 SYNTH_KIT = $(SYNTH_LIBS) $(MACRO_LIB) $(SYNTH_LEFS) $(SYNTH_RC)
 
 # SYNTHESIS
-# $(call synthesize,LEVEL,OUT,VARIANT,RTL,VIEW_LIB,VIEW_LEF)
+# $(call synthesize,LEVEL,OUT,VARIANT,RTL,VIEW_LIB,VIEW_LEF[,SDC])
+# SDC defaults to the level's own constraints.
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = $(GATESYN) $(SYNTH_SCRIPT) \
 	-top $(1) -out $(2) -variant $(3) -rtl '$(4)' \
-	-sdc $(CONSTRAINTS)/$(1).sdc -mode layout \
+	-sdc $(or $(7),$(CONSTRAINTS)/$(1).sdc) -mode layout \
 	-libs '$(SYNTH_LIBS) $(MACRO_LIB)' -lefs '$(SYNTH_LEFS)' -rc $(SYNTH_RC) \
 	-lines $(LINES) -threads $(THREADS) \
 	-macro_lib '$(5)' -macro_lef '$(6)'
