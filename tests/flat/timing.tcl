@@ -101,6 +101,14 @@ if {[info exists ::env(PATHS_REPORT)]} {
   exit
 }
 
+# SLICE PORT BUDGETS
+# With BUDGETS_REPORT set, the session writes the outside times at the
+# slice's ports in place of the checks below.
+if {[info exists ::env(BUDGETS_REPORT)]} {
+  source flow/slice_budgets.tcl
+  exit
+}
+
 # WORST PATHS
 proc slack_ns {value} {
   return [expr {$value / [sta::time_sta_ui 1e-9]}]
