@@ -51,6 +51,8 @@ include tools/tools.mk
 -include flow/clock_groups.mk
 -include model/Makefile.inc
 include tests/checks.mk
+-include tests/pins/pins.mk
+-include tests/grade.mk
 
 # SYNTHESIS
 # $(call synthesis_stage,LEVEL,OUT,VARIANT,RTL,VIEWS)
@@ -112,6 +114,9 @@ equiv-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
 
 # RELEASE 1.2
 -include flow/shift_eco.mk
+
+# RELEASE 1.3: THE 1.20 GHZ GRADE
+-include flow/grade.mk
 
 # CONSTRAINT CHECK
 # Fails on an unconstrained endpoint or a constraint that matches nothing,

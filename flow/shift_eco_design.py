@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write a design description that names the patched RTL copy."""
+"""Write a design description that names the patched RTL copy.
+
+A grade of its own also gives its clock periods (--clock PORT=NS) and its
+constraints (--sdc FILE)."""
 import argparse
 import json
 import os
@@ -9,6 +12,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True)
 parser.add_argument("--rtl", required=True, help="folder of the patched RTL copy")
 parser.add_argument("--out", required=True)
+parser.add_argument("--clock", action="append", default=[], help="PORT=NS: that clock's period and target")
+parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints, in place of the design's")
 args = parser.parse_args()
 
 with open(args.design) as source:
@@ -23,6 +28,19 @@ for name in design["files"]:
         sys.exit(f"no patched copy of {name} at {patched}")
     files.append(patched)
 design["files"] = files
+
+for setting in args.clock:
+    port, _, period = setting.partition("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1 or not period:
+        sys.exit(f"{args.design}: --clock {setting} names no single clock with a period")
+    clocks[0]["period_ns"] = float(period)
+    clocks[0]["target_ns"] = float(period)
+if args.sdc:
+    for name in args.sdc:
+        if not os.path.isfile(name):
+            sys.exit(f"no constraints file {name}")
+    design["flow"]["sdc"] = args.sdc
 
 with open(args.out + ".new", "w") as sink:
     json.dump(design, sink, indent=2)
