@@ -31,10 +31,10 @@ $(GRADE_HOME)/ready: $(GRADE_HOME)/home.sig
 	@for entry in $(KIT_DIR)/*; do \
 		case "$$(basename $$entry)" in lib|lef|setRC.tcl|rcx_patterns.rules) ;; \
 		*) ln -s $$entry $(GRADE_KIT)/ ;; esac; done
-	@for file in $(CURDIR)/$(KIT_UPDATE_DIR)/lib/*; do ln -s $$file $(GRADE_KIT)/lib/NLDM/; done
+	@for file in $(abspath $(KIT_UPDATE_DIR))/lib/*; do ln -s $$file $(GRADE_KIT)/lib/NLDM/; done
 	@for file in $(KIT_DIR)/lef/*; do ln -s $$file $(GRADE_KIT)/lef/; done
-	@for file in $(CURDIR)/$(KIT_UPDATE_DIR)/lef/*; do ln -sfn $$file $(GRADE_KIT)/lef/; done
-	@ln -s $(CURDIR)/$(KIT_UPDATE_DIR)/setRC.tcl $(CURDIR)/$(KIT_UPDATE_DIR)/rcx_patterns.rules $(GRADE_KIT)/
+	@for file in $(abspath $(KIT_UPDATE_DIR))/lef/*; do ln -sfn $$file $(GRADE_KIT)/lef/; done
+	@ln -s $(abspath $(KIT_UPDATE_DIR))/setRC.tcl $(abspath $(KIT_UPDATE_DIR))/rcx_patterns.rules $(GRADE_KIT)/
 	@test "$$(ls $(GRADE_KIT)/lib/NLDM | wc -l)" -eq "$$(ls $(KIT_UPDATE_DIR)/lib | wc -l)"
 	@echo "updated kit as a platform folder in $(GRADE_KIT)"
 	@touch $@
@@ -63,10 +63,10 @@ $(GRADE_FLOW)/ready: $(GRADE_FLOW)/flow.sig
 	@touch $@
 
 # $(call grade_env,LEVEL)
-grade_env = FLOW_HOME=$(CURDIR)/$(GRADE_HOME) FLOW_DIR=$(CURDIR)/$(GRADE_FLOW) PROJECT_DIR=$(CURDIR) LEVEL=$(1) \
-	RESULTS=$(CURDIR)/$(GRADE_DIR)/$(1) NETLIST=$(CURDIR)/$(GRADE_DIR)/$(1)/1_synth.v \
-	SDC=$(CURDIR)/constraints/$(1)_$(GRADE).sdc SLICE_VIEW_DIR=$(CURDIR)/$(GRADE_SLICE_DIR)/views \
-	TOOL_HOOKS=$(CURDIR)/tools/layout SSC_MODE=layout PIN_REFERENCE_DEF=$(CURDIR)/$(GRADE_PIN_REFERENCE_$(1))
+grade_env = FLOW_HOME=$(abspath $(GRADE_HOME)) FLOW_DIR=$(abspath $(GRADE_FLOW)) PROJECT_DIR=$(CURDIR) LEVEL=$(1) \
+	RESULTS=$(abspath $(GRADE_DIR)/$(1)) NETLIST=$(abspath $(GRADE_DIR)/$(1)/1_synth.v) \
+	SDC=$(CURDIR)/constraints/$(1)_$(GRADE).sdc SLICE_VIEW_DIR=$(abspath $(GRADE_SLICE_DIR)/views) \
+	TOOL_HOOKS=$(CURDIR)/tools/layout SSC_MODE=layout PIN_TABLE=$(CURDIR)/$(GRADE_PIN_TABLE_$(1))
 
 # $(call grade_run,LEVEL,SCRIPT,LOG)
 grade_run = $(call grade_env,$(1)) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/$(notdir $(2)) > $(3) 2>&1 \
@@ -126,16 +126,38 @@ endef
 $(eval $(call grade_synthesis,ssc_slice,$(SHIFT_ECO_SLICE_RTL),))
 $(eval $(call grade_synthesis,ssc_top,$(SHIFT_ECO_TOP_RTL),$(GRADE_SLICE_DIR)/views/ssc_slice_SS.lib $(GRADE_SLICE_DIR)/views/ssc_slice.lef))
 
-# FLOORPLAN TO GDS
+# PIN TABLES
 # Both levels keep the pins of release 1.2's layouts: the processor connects
-# to the top's, and the top's L2 pins line up with the slice's.
-GRADE_PIN_REFERENCE_ssc_slice := $(BUILD)/shift_eco/ssc_slice/final.def
-GRADE_PIN_REFERENCE_ssc_top := $(BUILD)/shift_eco/ssc_top/final.def
+# to the top's, and the top's L2 pins line up with the slice's. The tables
+# in flow/pins are generated from those layouts by grade-pin-tables and
+# committed, so that the grade's floorplans need no build of release 1.2;
+# check-grade-pin-tables writes them again and fails on any difference.
+GRADE_PIN_SOURCE_ssc_slice := $(BUILD)/shift_eco/ssc_slice/final.def
+GRADE_PIN_SOURCE_ssc_top := $(BUILD)/shift_eco/ssc_top/final.def
+GRADE_PIN_TABLE_ssc_slice := flow/pins/ssc_slice.pins
+GRADE_PIN_TABLE_ssc_top := flow/pins/ssc_top.pins
+
+.PHONY: grade-pin-tables check-grade-pin-tables
+grade-pin-tables: $(GRADE_PIN_SOURCE_ssc_slice) $(GRADE_PIN_SOURCE_ssc_top)
+	@mkdir -p flow/pins
+	@$(foreach level,$(LAYOUT_LEVELS),python3 flow/pin_table.py $(GRADE_PIN_SOURCE_$(level)) $(GRADE_PIN_TABLE_$(level)) &&) true
+
+check-grade-pin-tables: $(GRADE_PIN_SOURCE_ssc_slice) $(GRADE_PIN_SOURCE_ssc_top)
+	@mkdir -p $(GRADE_DIR)/checks/pin_tables
+	@failed=0; for level in $(LAYOUT_LEVELS); do \
+		case $$level in ssc_slice) source=$(GRADE_PIN_SOURCE_ssc_slice) ;; *) source=$(GRADE_PIN_SOURCE_ssc_top) ;; esac; \
+		python3 flow/pin_table.py $$source $(GRADE_DIR)/checks/pin_tables/$$level.pins > /dev/null || failed=1; \
+		if cmp -s $(GRADE_DIR)/checks/pin_tables/$$level.pins flow/pins/$$level.pins; then \
+			echo "PASS pin table $$level: flow/pins/$$level.pins as written from $$source"; \
+		else echo "FAIL pin table $$level: flow/pins/$$level.pins differs from $$source"; failed=1; fi; \
+	done; exit $$failed
+
+# FLOORPLAN TO GDS
 GRADE_FINAL_INPUTS_ssc_top := $(GRADE_SLICE_DIR)/final.gds
 GRADE_VIEWS_ssc_top := $(GRADE_SLICE_VIEWS)
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call grade_stage,$(level),2_floorplan,flow/floorplan_$(subst ssc_,,$(level)).tcl,\
-	$(GRADE_DIR)/$(level)/1_synth.v $(GRADE_VIEWS_$(level)) $(GRADE_PIN_REFERENCE_$(level)))))
+	$(GRADE_DIR)/$(level)/1_synth.v $(GRADE_VIEWS_$(level)) $(GRADE_PIN_TABLE_$(level)))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call grade_stage,$(level),3_pdn,flow/pdn_$(subst ssc_,,$(level)).tcl,\
 	$(GRADE_DIR)/$(level)/2_floorplan.odb)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call grade_stage,$(level),4_scan,flow/scan_swap.tcl,$(GRADE_DIR)/$(level)/3_pdn.odb)))
@@ -195,4 +217,6 @@ grade-power-sources: $(GRADE_TOP_DIR)/3_pdn.odb
 	@python3 flow/power_sources.py --bumps $(GRADE_TOP_DIR)/3_pdn.bumps --config signoff/ssc_top_$(GRADE).toml
 
 help::
+	@echo "  grade-pin-tables          both levels' pin tables in flow/pins from release 1.2's layouts"
+	@echo "  check-grade-pin-tables    the committed pin tables against release 1.2's layouts"
 	@echo "  grade-power-sources       the grade top's bumps as sign-off's feed points in signoff/ssc_top_$(GRADE).toml"
