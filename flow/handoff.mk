@@ -118,6 +118,16 @@ handoff-shift-eco:
 check-handoff-shift-eco:
 	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_SHIFT_ECO) HANDOFF_CHECK_ARGS=--shift-enable=pins
 
+# The 1.20 GHz grade's set, from its final databases, with its own
+# constraints. Its RTL keeps the staging macros idle in shift.
+HANDOFF_GRADE = HANDOFF_SET=1200 HANDOFF_SLICE_DIR=$(BUILD)/g1200/ssc_slice HANDOFF_TOP_DIR=$(BUILD)/g1200/ssc_top \
+	HANDOFF_DB=11_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_1200
+.PHONY: handoff-1200 check-handoff-1200
+handoff-1200:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_GRADE)
+check-handoff-1200:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_GRADE) HANDOFF_CHECK_ARGS=--shift-enable=pins
+
 # Builds nothing: the check reads the set as it stands
 check-handoff:
 	@python3 tests/handoff/check.py $(HANDOFF_DIR) ssc_slice ssc_top $(HANDOFF_CHECK_ARGS)
@@ -129,3 +139,4 @@ help::
 	@echo "  check-handoff             every view of both levels present, consistent with the layout and read without error"
 	@echo "  handoff-eco, check-handoff-eco  the same for the set after the kit update ECO"
 	@echo "  handoff-shift-eco, check-handoff-shift-eco  the same for the set after the shift ECO"
+	@echo "  handoff-1200, check-handoff-1200  the same for the 1.20 GHz grade"

@@ -8,6 +8,7 @@ PICTURE_DIR ?= doc/images
 PICTURE_LOG_DIR ?= $(BUILD)/pictures
 PICTURE_WIDTH_ssc_slice := 1800
 PICTURE_WIDTH_ssc_top := 2400
+PICTURE_VIEWS ?= $(SLICE_DIR)/views
 
 # $(call picture,LEVEL,MODE)
 # The viewer exits with status 0 after a script error, so only a new PNG
@@ -16,7 +17,7 @@ define picture
 	@mkdir -p $(@D) $(PICTURE_LOG_DIR)
 	@rm -f $@
 	@echo "$(2) picture of $(1)"
-	@QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) SLICE_VIEW_DIR=$(abspath $(SLICE_DIR)/views) \
+	@QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) SLICE_VIEW_DIR=$(abspath $(PICTURE_VIEWS)) \
 		DEF=$(abspath $<) PICTURE=$(2) PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) IMAGE=$(abspath $@) \
 		$(OPENROAD) -no_splash -gui -threads 1 -exit flow/picture.tcl > $(PICTURE_LOG_DIR)/$(basename $(@F)).log 2>&1 \
 		|| { tail -n 20 $(PICTURE_LOG_DIR)/$(basename $(@F)).log; exit 1; }
@@ -34,8 +35,14 @@ $(PICTURE_DIR)/%_hold_$(PICTURE_TAG).png: $(BUILD)/%/final.def flow/picture.tcl
 $(PICTURE_DIR)/ssc_slice_shift_eco.png: $(BUILD)/shift_eco/ssc_slice/final.def flow/picture.tcl
 	$(call picture,ssc_slice,shift_eco)
 
+# Both levels of the 1.20 GHz grade
+$(PICTURE_DIR)/%_1200_routed.png: PICTURE_VIEWS = $(BUILD)/g1200/ssc_slice/views
+$(PICTURE_DIR)/%_1200_routed.png: $(BUILD)/g1200/%/final.def flow/picture.tcl
+	$(call picture,$*,routed)
+
 ROUTED_PICTURES := $(foreach level,ssc_slice ssc_top,$(PICTURE_DIR)/$(level)_routed.png \
-	$(PICTURE_DIR)/$(level)_hold_$(PICTURE_TAG).png) $(PICTURE_DIR)/ssc_slice_shift_eco.png
+	$(PICTURE_DIR)/$(level)_hold_$(PICTURE_TAG).png $(PICTURE_DIR)/$(level)_1200_routed.png) \
+	$(PICTURE_DIR)/ssc_slice_shift_eco.png
 
 .PHONY: routed-pictures
 routed-pictures: $(ROUTED_PICTURES)
