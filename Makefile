@@ -161,8 +161,9 @@ ci:
 # release bars (the slice first, since the top's needs it), the kit update
 # ECO of each level on its signed-off database and then the shift ECO on
 # the kit update's, each with its own runs, then the project's own checks
-# of the routed design before and after each ECO and the hand-off views of
-# all three sets.
+# of the routed design before and after each ECO, the 1.20 GHz grade from
+# synthesis with its own runs and checks, and the hand-off views of all
+# four sets.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -181,7 +182,12 @@ signoff:
 	$(MAKE) check-flat-timing check-slvt check-floorplan-top check-floorplan-routed clock-report
 	$(MAKE) check-latency check-lines48 check-scan-slice check-scan-top check-eco hold-ends cell-kinds clock-groups setup-paths
 	$(MAKE) check-shift-eco check-shift-power
-	$(MAKE) handoff handoff-eco handoff-shift-eco
-	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco
+	$(MAKE) grade
+	signoff run signoff/ssc_slice_1200.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_top_1200.toml --release -j $(SIGNOFF_JOBS)
+	$(MAKE) check-grade check-grade-pin-tables grade-flat-placed grade-flat-cts grade-flat-groute
+	$(MAKE) grade-slice-budgets grade-cell-kinds grade-setup-paths
+	$(MAKE) handoff handoff-eco handoff-shift-eco handoff-1200
+	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco check-handoff-1200
 	bash tests/xcheck/run.sh
 	bash tests/reset/run.sh

@@ -68,16 +68,31 @@ shift_eco_group() {
   step shift idle-rtl make check-idle-rtl
 }
 
+# Release 1.3: the 1.20 GHz grade's lock and descriptions at both levels,
+# and its slice placed at 833 ps on the updated kit under the early check.
+# The grade's floorplan reads the committed pin tables, so no build of the
+# 943 ps grade is needed.
+grade_group() {
+  step grade grade-slice-function signoff_partial signoff/ssc_slice_1200.toml \
+    --only lock,design -j 2 --out "$OUT/signoff/ssc_slice_1200-function"
+  step grade grade-top-function signoff_partial signoff/ssc_top_1200.toml \
+    --only lock,design -j 2 --out "$OUT/signoff/ssc_top_1200-function"
+  step grade grade-slice-layout make grade-place-slice || return
+  step grade grade-slice-early signoff_partial signoff/ssc_slice_1200.toml \
+    --early build/g1200/ssc_slice/7_dplace.def --out "$OUT/signoff/ssc_slice_1200-early"
+}
+
 slice_function &
 top_function &
 layout_group &
 shift_eco_group &
+grade_group &
 wait
 
-cat "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result 2>/dev/null
+cat "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result "$OUT"/grade.result 2>/dev/null
 passed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^PASS")
 failed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^FAIL")
-expected=13
+expected=17
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps did not run, after a failed step before them"
