@@ -26,8 +26,8 @@ set scan_repeater_first_step 60.0
 # The element ports' hold at the top is read from the input column's gated
 # registers, which the fast corner clocks some 70 ps ahead of the dispatch
 # registers, and the cells that pad those ends lie on the element ports'
-# setup paths. The top keeps 5 ps of hold in hand on its functional ends
-# rather than 15, since flat timing reads them from the slices' registers,
-# later at FF, and so with more hold than the top alone.
+# setup paths. The tree stage pads to 5 ps, and the routed repair pads the
+# ends still under 12 ps. Sign-off, timing one corner at a time, read the
+# scan inputs' hold 7 ps worse than the flow with both corners loaded.
 set hold_margin 5.0
-set routed_hold_margin 5.0
+set routed_hold_margin 12.0
