@@ -156,3 +156,65 @@ the placed slice (layout mode) lists any unconstrained endpoint, missing
 port delay, unclocked register or loop. It reads the last placed database,
 after the scan chains are stitched, because an unstitched scan input is an
 open endpoint. A log that is missing or cut short fails too.
+
+The 1.20 GHz grade
+------------------
+
+The grade has its own files, ``constraints/ssc_slice_1200.sdc`` and
+``constraints/ssc_top_1200.sdc``. They follow the 943 ps files line for
+line, with these differences:
+
+- ``clk`` is 833 ps in func and layout. ``pclk`` and every clock in shift
+  stay at 10 ns, and the uncertainties and derates do not change.
+- At the top, the crossings between ``clk`` and ``pclk`` and the two
+  resets are bounded by one core period, ``set_max_delay 833``.
+- In shift both levels hold the scan flip-flops' and the other clock
+  gates' test pins at 1 and time ``scan_en`` into the staging macros'
+  gates at the scan budget, as after the shift ECO, since the grade is
+  built from release 1.2's RTL.
+- The top's port budgets are the specification's and stay absolute (425,
+  380 and 5,000 ps). The scan ports keep 20% of the period, 167 ps in func.
+- The slice's budgets are derived again, as below.
+
+Port budgets of the 1.20 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 943 ps the worst flat path came out 13.2 ps worse than the worst path
+of either level (run r25: flat +95.7 ps, top +108.9 ps, slice +143.9 ps),
+so the slice's budgets had been too kind by about that much. For the grade
+we take the budgets from flat timing instead. ``BUDGETS_REPORT`` makes the
+flat timing session (``make grade-slice-budgets``) split the worst setup
+path through every slice pin at that pin, against the mean clock arrival
+at that slice's own registers, which is the reference the slice's
+constraints use:
+
+- for an input, the outside time is the arrival at the first pin inside
+  the slice less the reference;
+- for an output, it is the reference plus the period less the setup
+  uncertainty less the pin's required time on that path, taken at the last
+  pin inside the slice.
+
+Both readings count the wire between that pin and the slice's edge to the
+outside, which errs on the safe side. Each budget is the worst outside time
+of its group over all eight slices plus the measured flat-to-level gap,
+rounded up to 5 ps. The outside times are absolute delays of the top's
+paths, so release 1.2's routed design gave the first figures:
+
+=============================== ============== ====== ============ ============
+Slice ports                     Outside (r25)  Gap    Budget       943 ps grade
+=============================== ============== ====== ============ ============
+ingress edge in                 263.8 ps       13.2   280 ps       250 ps
+ingress edge out                420.0 ps       13.2   435 ps       250 ps
+``l2_ready``                    511.1 ps       13.2   525 ps       525 ps
+write-port edge out             473.4 ps       13.2   490 ps       525 ps
+``scan_in``, ``scan_out``       share          --     167 ps (20%) 189 ps
+=============================== ============== ====== ============ ============
+
+The same derivation on the grade's own routed design (run r27) gave outside
+times of 246.4, 417.2, 511.5 and 467.2 ps, with a gap of 0.8 ps between
+flat and level timing, so every budget above covers the grade with 13 to
+33 ps to spare. The ingress outputs need 435 ps outside because
+``ing_credit`` crosses to the top's credit registers, which the top clocks
+ahead of the slices' registers. Every slice output is a register, so the
+slice keeps 833 - 28 - 435 = 370 ps for a clock-to-output path of about
+100 ps.

@@ -173,3 +173,40 @@ to 11 from the review.
             release 1.1's wrapper.                        release 1.1's so that make rebuilds it, and
                                                           the patch stands in eco/.
 == ======== ============================================= ============================================= =====================================
+
+Review of the 1.20 GHz grade (release 1.3)
+------------------------------------------
+
+The plan for the 1.20 GHz grade had the same review, by a reader who had
+only the requirements and the plan. The grade closed with settings and
+the floorplan, so it has no RTL change and needed no further review.
+
+== ======== ============================================= ============================================= =====================================
+#  Severity Failing case                                  Fix                                           Covered by
+== ======== ============================================= ============================================= =====================================
+1  medium   At 943 ps the flat worst path (+95.9 ps) is   The slice's budgets are derived again from    ``make grade-slice-budgets``; flat
+            13 ps worse than either level (+144.4 slice,  the outside times of flat timing at the       timing at the top's placement, tree
+            +108.9 top), so the slice's budgets are about slice pins plus the flat-to-level gap (the    and global route
+            13 ps too kind. At 833 ps both levels could   Constraints note). Flat timing runs at the    (``grade-flat-placed``, ``-cts``,
+            pass while flat misses by about 14 ps, seen   top's placement, tree and global route        ``-groute``) and after routing
+            only at the end.                              checkpoints as well as after routing.         (``check-grade-flat``); run r27
+2  medium   Moving the element pins toward the spine      The top's pins are copied from release 1.2's  ``check-grade-pins-top`` and its
+            would shorten ``elem_addr`` into the          layout and compared with it exactly. The      mutants; ``check-grade-pins-slice``
+            dispatch, but the processor connects to the   slice's pins are copied too, so no slice pin
+            top's pins. The example of a dispatch decoded moved. The RTL example is dropped.
+            from fewer address bits does not exist, since
+            each butterfly stage uses one of the three
+            channel bits.
+3  medium   A parameter in rtl/ or in the shift ECO's     An RTL change for the grade would be its own  ``make signoff`` at the new head
+            patch edits release 1.2's input, and release  patch, applied after the shift ECO's patch    reproduces release 1.2's recorded
+            1.2's netlist came from an ECO, so no default to a copy. None was needed: the grade builds  figures
+            reproduces it.                                release 1.2's RTL as it is.
+4  medium   A registered oldest candidate read at t+1 can A change to the CAM, allocation or drain      Not needed: no RTL change. The
+            name line L at t+2 after the drain freed or   would first add its registers to the slice    grade's design descriptions name
+            reallocated it.                               pipeline's Murphi model, with each            release 1.2's RTL copy.
+                                                          counterexample as a bench test.
+5  low      The plan's margins came from path readings,   Closure started from the flat path. The first Run r27
+            not the recorded slacks: the slice needs      placed timing and the flat timing of each
+            798.6 ps, the top 834.1 ps and flat 847.1 ps, step are recorded with their worst paths.
+            so the worst case at 833 ps is flat (-14 ps).
+== ======== ============================================= ============================================= =====================================
