@@ -289,10 +289,13 @@ check scan_chains {
 
 # ROUTING LAYERS
 # The flow's layer settings of each level must match the specification's
-# top routing layer, and no pin of this level may lie above it.
+# top routing layer, and no pin of this level may lie above it. With
+# LIMITS_GRADE set (1200), the limits are that grade's own
+# (ssc_slice_1200.limits.toml).
 check routing_layers {
+  set grade [expr {[info exists ::env(LIMITS_GRADE)] ? "_$::env(LIMITS_GRADE)" : ""}]
   foreach level {ssc_slice ssc_top} {
-    set limits_file $::env(PROJECT_DIR)/signoff/$level.limits.toml
+    set limits_file $::env(PROJECT_DIR)/signoff/$level$grade.limits.toml
     set source [open $limits_file]
     set text [read $source]
     close $source

@@ -88,10 +88,15 @@ if {[llength $unannotated]} {
 # CONSTRAINTS
 # The port budgets count from the built tree's mean arrival over every
 # register of both levels.
-set ::clock_tree_built 1
+# With IDEAL_CLOCKS set to 1, as before the top's tree is built, the
+# clocks stay ideal at both levels.
+set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)}]
+set ::clock_tree_built [expr {!$ideal_clocks}]
 set ssc_mode $mode
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
+}
 
 # SETUP PATH TABLE
 # With PATHS_REPORT set, the session writes the table of the worst setup

@@ -8,6 +8,7 @@ CHECK_DB=${CHECK_DB:-build/ssc_top/final.def}
 SLICE_LEF=${SLICE_LEF:-build/ssc_slice/views/ssc_slice.lef}
 # Channels between neighbouring slices of 12 um at most
 CHANNEL_MAX_UM=${CHANNEL_MAX_UM:-12}
+LIMITS=${LIMITS:-signoff/ssc_top.limits.toml}
 mkdir -p "$OUT"
 
 for file in "$CHECK_DB" "$SLICE_LEF"; do
@@ -20,7 +21,7 @@ done
 
 start=$SECONDS
 CHECK_DB=$CHECK_DB SLICE_LEF=$SLICE_LEF CHANNEL_MAX_UM=$CHANNEL_MAX_UM \
-  SPECIFICATION=doc/specification.rst LIMITS=signoff/ssc_top.limits.toml \
+  SPECIFICATION=doc/specification.rst LIMITS=$LIMITS \
   "$TIMER" -exit -no_splash tests/floorplan/check_top.tcl > "$OUT/check.log" 2>&1
 code=$?
 grep -E '^(PASS|FAIL|FIGURE) |passed, .* failed$' "$OUT/check.log" | tee "$OUT/check.txt"

@@ -3,12 +3,13 @@ set -u
 cd "$(dirname "$0")/../.." || exit 1
 
 OUT=${OUT:-build/latency}
-PERIOD_NS=0.943
+RTL_DIR=${RTL_DIR:-rtl}
+PERIOD_NS=${PERIOD_NS:-0.943}
 BOUND=${BOUND:-8}   # edges from acceptance to the staging write
 mkdir -p "$OUT"
 
 # BUILD
-rtl=$(python3 flow/rtl_files.py ssc_top rtl/*.sv) || exit 1
+rtl=$(python3 flow/rtl_files.py ssc_top "$RTL_DIR"/*.sv) || exit 1
 start=$SECONDS
 rm -rf "$OUT/obj"
 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal \

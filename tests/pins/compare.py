@@ -2,7 +2,7 @@
 """Pin comparison of a DEF against a reference DEF.
 
   compare.py strict REF DEF      every pin as in the reference: names,
-                                 direction, net, use, layers, shapes,
+                                 direction, use, layers, shapes,
                                  placement point, orientation and status,
                                  and the order of the pins along each edge
   compare.py listing REF DEF     pins may move along their own edge only;
@@ -510,7 +510,8 @@ def compare_strict(ref, new, result, u):
         pin = new.pins.get(name)
         if pin is None:
             continue
-        for kind, a, b in (("net", old.net, pin.net), ("direction", old.direction, pin.direction),
+        # The name of the net behind a pin is the layout's own and is not compared.
+        for kind, a, b in (("direction", old.direction, pin.direction),
                            ("use", old.use, pin.use), ("special", old.special, pin.special),
                            ("property", old.properties, pin.properties)):
             if a != b:

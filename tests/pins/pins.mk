@@ -1,7 +1,7 @@
 # PINS OF THE 1.20 GHZ GRADE AGAINST RELEASE 1.2
 # The top's pins must keep the 943 ps grade's positions and order exactly,
 # since the processor connects to them: the strict comparison fails on any
-# difference of a pin's name, direction, net, layers, shapes, point,
+# difference of a pin's name, direction, layers, shapes, point,
 # orientation or status, or of the order of the pins along an edge. The
 # slice's pins may move along their own edge: the listing mode fails on a
 # pin that is missing or added, changes edge, layer or shape, or on another

@@ -3,12 +3,13 @@ set -u
 cd "$(dirname "$0")/../.." || exit 1
 
 SEEDS=${SEEDS:-"11 12 13"}
-OUT=build/tb/reset
-PERIOD_NS=0.943
+OUT=${OUT:-build/tb/reset}
+RTL_DIR=${RTL_DIR:-rtl}
+PERIOD_NS=${PERIOD_NS:-0.943}
 mkdir -p "$OUT"
 
-top_rtl=$(python3 flow/rtl_files.py ssc_top rtl/*.sv) || exit 1
-slice_rtl=$(python3 flow/rtl_files.py ssc_slice rtl/*.sv) || exit 1
+top_rtl=$(python3 flow/rtl_files.py ssc_top "$RTL_DIR"/*.sv) || exit 1
+slice_rtl=$(python3 flow/rtl_files.py ssc_slice "$RTL_DIR"/*.sv) || exit 1
 models="model/ssc_ref_pkg.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv"
 
 # BENCH, DUT, TEST, RTL

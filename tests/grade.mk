@@ -1,0 +1,216 @@
+# OWN CHECKS OF THE 1.20 GHZ GRADE
+# The routed design checks on the grade's files under $(GRADE_DIR), each
+# into its own folder under $(GRADE_CHECK_DIR), with the grade's
+# constraints and the updated kit. Like the routed design checks, these
+# targets build nothing and fail on a file that is missing. The RTL checks
+# run release 1.2's patched copy, which shift-eco-rtl writes.
+GRADE_CHECK_DIR ?= $(GRADE_DIR)/checks
+GRADE_PERIOD_NS = 0.833
+GRADE_TOP_SDC = constraints/ssc_top_$(GRADE).sdc
+GRADE_KIT_UPDATE = $(abspath $(KIT_UPDATE_DIR))
+GRADE_SLICE_LEF = $(GRADE_SLICE_DIR)/views/ssc_slice.lef
+GRADE_SESSION = $(GRADE_FLOW)/platform.tcl $(GRADE_KIT)/setRC.tcl
+
+# $(call grade_inputs,CHECK,FILES)
+grade_inputs = for file in $(2); do \
+	test -s $$file || { echo "FAIL $(1): missing $$file"; exit 1; }; done
+
+# FLAT TIMING
+.PHONY: check-grade-flat
+check-grade-flat:
+	@OUT=$(GRADE_CHECK_DIR)/flat TIMER=$(LAYOUT_TOOL) TIMER_THREADS=$(THREADS) SDC=$(GRADE_TOP_SDC) \
+		KIT_UPDATE=$(GRADE_KIT_UPDATE) TOP_NETLIST=$(GRADE_TOP_DIR)/final.v SLICE_NETLIST=$(GRADE_SLICE_DIR)/final.v \
+		TOP_SPEF=$(GRADE_TOP_DIR)/final.spef SLICE_SPEF=$(GRADE_SLICE_DIR)/final.spef bash tests/flat/run.sh
+
+# FLAT TIMING AT THE TOP'S CHECKPOINTS
+# The top's netlist and estimated wires at one stage, with the slice as
+# routed. These are reports: a target fails when a session ends without its
+# verdict, not on negative slack, because the layout has not closed timing
+# at these stages. At placement the top's clock has no tree yet, so that
+# checkpoint is timed with ideal clocks at both levels, as each level is
+# timed at its own placement.
+# $(call grade_flat_checkpoint,NAME,STAGE,IDEAL)
+define grade_flat_checkpoint
+.PHONY: grade-flat-$(1)
+grade-flat-$(1):
+	@$$(call grade_inputs,flat $(1),$$(GRADE_TOP_DIR)/$(2).odb $$(GRADE_SLICE_VIEWS) $$(GRADE_SESSION))
+	@rm -rf $$(GRADE_CHECK_DIR)/flat_$(1) && mkdir -p $$(GRADE_CHECK_DIR)/flat_$(1)
+	@CHECKPOINT=$(2) CHECKPOINT_OUT=$$(abspath $$(GRADE_CHECK_DIR)/flat_$(1)/$(2)) $$(call grade_env,ssc_top) \
+		$$(LAYOUT_TOOL) -exit -no_splash -threads $$(THREADS) flow/flat_checkpoint.tcl \
+		> $$(GRADE_CHECK_DIR)/flat_$(1)/checkpoint.log 2>&1 || { tail -n 20 $$(GRADE_CHECK_DIR)/flat_$(1)/checkpoint.log; exit 1; }
+	@grep -h "^checkpoint" $$(GRADE_CHECK_DIR)/flat_$(1)/checkpoint.log
+	@IDEAL_CLOCKS=$(3) OUT=$$(GRADE_CHECK_DIR)/flat_$(1) TIMER=$$(LAYOUT_TOOL) TIMER_THREADS=$$(THREADS) SDC=$$(GRADE_TOP_SDC) \
+		KIT_UPDATE=$$(GRADE_KIT_UPDATE) SLICE_NETLIST=$$(GRADE_SLICE_DIR)/final.v SLICE_SPEF=$$(GRADE_SLICE_DIR)/final.spef \
+		TOP_NETLIST=$$(GRADE_CHECK_DIR)/flat_$(1)/$(2)/ssc_top.v TOP_SPEF=$$(GRADE_CHECK_DIR)/flat_$(1)/$(2)/ssc_top.spef \
+		bash tests/flat/run.sh > $$(GRADE_CHECK_DIR)/flat_$(1)/flat.log 2>&1; \
+		grep -v "^input \|^PASS flat:\|^FAIL flat: negative" $$(GRADE_CHECK_DIR)/flat_$(1)/flat.log; \
+		for session in func_SS func_FF shift_SS shift_FF; do \
+			grep -q "^verdict " $$(GRADE_CHECK_DIR)/flat_$(1)/$$$$session.txt 2>/dev/null \
+				|| { echo "FAIL flat $(1): no verdict from $$$$session"; exit 1; }; done
+	@echo "flat $(1): all four sessions timed, reports in $$(GRADE_CHECK_DIR)/flat_$(1)"
+endef
+
+$(eval $(call grade_flat_checkpoint,placed,7_dplace,1))
+$(eval $(call grade_flat_checkpoint,cts,8_cts,0))
+$(eval $(call grade_flat_checkpoint,groute,9_groute,0))
+
+# SLICE PORT BUDGETS
+# The outside time of each group of slice ports in flat timing, func at SS
+GRADE_BUDGETS_DIR = $(GRADE_CHECK_DIR)/budgets
+
+.PHONY: grade-slice-budgets
+grade-slice-budgets:
+	@$(call grade_inputs,budgets,$(GRADE_TOP_DIR)/final.v $(GRADE_SLICE_DIR)/final.v \
+		$(GRADE_TOP_DIR)/final.spef $(GRADE_SLICE_DIR)/final.spef $(KIT_UPDATE))
+	@mkdir -p $(GRADE_BUDGETS_DIR)
+	@rm -f $(GRADE_BUDGETS_DIR)/budgets.txt
+	@MODE=func CORNER=SS OUT=$(GRADE_BUDGETS_DIR) SDC=$(GRADE_TOP_SDC) KIT_UPDATE=$(GRADE_KIT_UPDATE) \
+		TOP_NETLIST=$(GRADE_TOP_DIR)/final.v SLICE_NETLIST=$(GRADE_SLICE_DIR)/final.v \
+		TOP_SPEF=$(GRADE_TOP_DIR)/final.spef SLICE_SPEF=$(GRADE_SLICE_DIR)/final.spef \
+		BUDGETS_REPORT=$(GRADE_BUDGETS_DIR)/budgets.txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) tests/flat/timing.tcl > $(GRADE_BUDGETS_DIR)/budgets.log 2>&1 \
+		|| { tail -n 20 $(GRADE_BUDGETS_DIR)/budgets.log; exit 1; }
+	@test "$$(grep -c '^outside ' $(GRADE_BUDGETS_DIR)/budgets.txt)" -eq 4 \
+		|| { echo "FAIL budgets: no four outside lines in $(GRADE_BUDGETS_DIR)/budgets.txt"; exit 1; }
+	@grep "^outside " $(GRADE_BUDGETS_DIR)/budgets.txt
+
+# SLVT SHARE AND FLOORPLANS
+.PHONY: check-grade-slvt check-grade-floorplan check-grade-floorplan-top
+
+check-grade-slvt:
+	@OUT=$(GRADE_CHECK_DIR)/vt SLICE_DEF=$(GRADE_SLICE_DIR)/final.def SLICE_NETLIST=$(GRADE_SLICE_DIR)/final.v \
+		TOP_DEF=$(GRADE_TOP_DIR)/final.def TOP_NETLIST=$(GRADE_TOP_DIR)/final.v bash tests/vt/run.sh
+
+# The slice check reads the settings of both levels from the grade's flow
+# copy and holds them to the grade's limits.
+check-grade-floorplan:
+	@$(call grade_inputs,floorplan,$(GRADE_SLICE_DIR)/11_final.odb $(GRADE_SESSION))
+	@mkdir -p $(GRADE_CHECK_DIR)/floorplan
+	@CHECK_ROUTED=1 LIMITS_GRADE=$(GRADE) CHECK_DB=$(abspath $(GRADE_SLICE_DIR)/11_final.odb) $(call grade_env,ssc_slice) \
+		$(LAYOUT_TOOL) -exit -no_splash flow/check_floorplan.tcl > $(GRADE_CHECK_DIR)/floorplan/check.log 2>&1; \
+		status=$$?; grep -v "^read \|ODB-0227\|ODB-0394" $(GRADE_CHECK_DIR)/floorplan/check.log; exit $$status
+
+check-grade-floorplan-top:
+	@OUT=$(GRADE_CHECK_DIR)/floorplan_top TIMER=$(LAYOUT_TOOL) CHECK_DB=$(GRADE_TOP_DIR)/11_final.odb \
+		SLICE_LEF=$(GRADE_SLICE_LEF) LIMITS=signoff/ssc_top_$(GRADE).limits.toml bash tests/floorplan/run.sh
+
+# CLOCK REPORT
+# As clock-report, in a session of the grade, so that the grade's
+# constraints and the updated kit are read
+GRADE_CLOCK_DIR = $(GRADE_CHECK_DIR)/clock
+
+.PHONY: grade-clock-report
+grade-clock-report:
+	@$(call grade_inputs,clock report,$(GRADE_TOP_DIR)/final.v $(GRADE_SLICE_DIR)/final.v \
+		$(GRADE_TOP_DIR)/final.spef $(GRADE_SLICE_DIR)/final.spef $(GRADE_SESSION))
+	@mkdir -p $(GRADE_CLOCK_DIR)
+	@rm -f $(GRADE_CLOCK_DIR)/clock_report.txt
+	@echo "clock report of the $(GRADE) grade's routed top in $(GRADE_TOP_DIR), flat, at SS"
+	@$(call grade_env,ssc_top) TOP_NETLIST=$(abspath $(GRADE_TOP_DIR)/final.v) TOP_SPEF=$(abspath $(GRADE_TOP_DIR)/final.spef) \
+		SLICE_NETLIST=$(abspath $(GRADE_SLICE_DIR)/final.v) SLICE_SPEF=$(abspath $(GRADE_SLICE_DIR)/final.spef) CLOCK=clk \
+		INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(abspath $(GRADE_CLOCK_DIR))/clock_report.txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/clock_report.tcl > $(GRADE_CLOCK_DIR)/clock_report.log 2>&1; \
+		status=$$?; cat $(GRADE_CLOCK_DIR)/clock_report.txt 2>/dev/null || tail -n 20 $(GRADE_CLOCK_DIR)/clock_report.log; \
+		grep -q "^verdict: PASS" $(GRADE_CLOCK_DIR)/clock_report.txt 2>/dev/null && [ $$status -eq 0 ]
+
+# STAGING MACROS IDLE IN SHIFT
+# All 36 chains of the grade's routed netlists, by the grade's own chain lists
+.PHONY: check-grade-shift-idle
+check-grade-shift-idle:
+	@LEVEL=top MACRO_CHECK=idle OUT=$(GRADE_CHECK_DIR)/shift_idle \
+		NETLIST=$(GRADE_TOP_DIR)/final.v CHAINS=$(GRADE_TOP_DIR)/8_cts.chains \
+		SLICE_NETLIST=$(GRADE_SLICE_DIR)/final.v SLICE_CHAINS=$(GRADE_SLICE_DIR)/8_cts.chains bash tests/scan/run.sh
+
+# RESET AND LATENCY, RTL
+.PHONY: check-grade-reset check-grade-latency
+
+check-grade-reset: shift-eco-rtl
+	@OUT=$(GRADE_CHECK_DIR)/reset RTL_DIR=$(SHIFT_ECO_RTL_DIR) PERIOD_NS=$(GRADE_PERIOD_NS) bash tests/reset/run.sh
+
+check-grade-latency: shift-eco-rtl
+	@OUT=$(GRADE_CHECK_DIR)/latency RTL_DIR=$(SHIFT_ECO_RTL_DIR) PERIOD_NS=$(GRADE_PERIOD_NS) bash tests/latency/run.sh
+
+# CELL COUNTS
+# Routed cells by kind at both levels, with the hold cells grouped by the
+# paths that they pad
+GRADE_CELL_KINDS_DIR = $(GRADE_CHECK_DIR)/cell_kinds
+GRADE_CELL_LEFS = $(foreach vt,L SL R,$(GRADE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(GRADE_KIT)/lef/fakeregfile_64x64.lef
+
+# $(call grade_cell_kinds,LEVEL,MORE_LEFS)
+define grade_cell_kinds
+	@$(call grade_inputs,cell kinds,$(addprefix $(GRADE_DIR)/$(1)/,final.def 1_synth_counts.txt 1_synth.v) \
+		$(GRADE_CELL_LEFS) $(2))
+	@python3 flow/cell_kinds.py $(GRADE_DIR)/$(1)/final.def --synth-counts $(GRADE_DIR)/$(1)/1_synth_counts.txt \
+		--synth-netlist $(GRADE_DIR)/$(1)/1_synth.v --hold-paths $(addprefix --lef ,$(GRADE_CELL_LEFS) $(2)) \
+		> $(GRADE_CELL_KINDS_DIR)/$(1).txt; status=$$?; sed '/^ *cells  *chains/,$$d' $(GRADE_CELL_KINDS_DIR)/$(1).txt; exit $$status
+endef
+
+.PHONY: grade-cell-kinds
+grade-cell-kinds:
+	@mkdir -p $(GRADE_CELL_KINDS_DIR)
+	$(call grade_cell_kinds,ssc_slice,)
+	$(call grade_cell_kinds,ssc_top,$(GRADE_SLICE_LEF))
+
+# SETUP PATHS
+# The five worst setup paths at SS in func, each level on its routed
+# database and flat, into the setup paths table of flow/paths.mk
+grade-setup-paths: SETUP_PATHS_DIR = $(GRADE_CHECK_DIR)/setup_paths
+
+# $(call grade_setup_paths_level,LEVEL,MORE_FILES)
+define grade_setup_paths_level
+	@rm -f $(SETUP_PATHS_OUT)/$(1).txt
+	@echo "setup paths of the $(GRADE) grade's $(1)"
+	@$(call grade_inputs,setup paths,$(addprefix $(GRADE_DIR)/$(1)/,11_final.odb final.spef) $(KIT_UPDATE) $(GRADE_SESSION) $(2))
+	@$(call grade_env,$(1)) KIT_UPDATE=$(GRADE_KIT_UPDATE) PATHS_DB=11_final PATHS_REPORT=$(SETUP_PATHS_OUT)/$(1).txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/setup_paths.tcl > $(SETUP_PATHS_OUT)/$(1).log 2>&1 \
+		|| { tail -n 20 $(SETUP_PATHS_OUT)/$(1).log; exit 1; }
+	$(call paths_table,$(1))
+endef
+
+.PHONY: grade-setup-paths
+grade-setup-paths:
+	@mkdir -p $(SETUP_PATHS_OUT)
+	$(call grade_setup_paths_level,ssc_slice,)
+	$(call grade_setup_paths_level,ssc_top,$(GRADE_SLICE_VIEWS))
+	@rm -f $(SETUP_PATHS_OUT)/flat.txt
+	@echo "setup paths of the $(GRADE) grade, flat"
+	@$(call grade_inputs,setup paths,$(addprefix $(GRADE_TOP_DIR)/final.,v spef) $(addprefix $(GRADE_SLICE_DIR)/final.,v spef) $(KIT_UPDATE))
+	@MODE=func CORNER=SS OUT=$(SETUP_PATHS_OUT) SDC=$(abspath $(GRADE_TOP_SDC)) KIT_UPDATE=$(GRADE_KIT_UPDATE) \
+		TOP_NETLIST=$(abspath $(GRADE_TOP_DIR)/final.v) SLICE_NETLIST=$(abspath $(GRADE_SLICE_DIR)/final.v) \
+		TOP_SPEF=$(abspath $(GRADE_TOP_DIR)/final.spef) SLICE_SPEF=$(abspath $(GRADE_SLICE_DIR)/final.spef) \
+		PATHS_REPORT=$(SETUP_PATHS_OUT)/flat.txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) tests/flat/timing.tcl > $(SETUP_PATHS_OUT)/flat.log 2>&1 \
+		|| { tail -n 20 $(SETUP_PATHS_OUT)/flat.log; exit 1; }
+	$(call paths_table,flat)
+
+# ALL CHECKS OF THE GRADE
+# Every check runs, and the target fails if any of them fails. The pin
+# checks are pointed at $(GRADE_DIR) and write under $(GRADE_CHECK_DIR).
+GRADE_PINS = GRADE_PINS_DIR=$(GRADE_CHECK_DIR)/pins \
+	GRADE_PINS_TOP_DEF=$(GRADE_TOP_DIR)/final.def GRADE_PINS_SLICE_DEF=$(GRADE_SLICE_DIR)/final.def
+
+.PHONY: check-grade
+check-grade:
+	@failed=0; \
+	for check in check-grade-flat check-grade-slvt check-grade-floorplan check-grade-floorplan-top grade-clock-report \
+		check-grade-shift-idle check-grade-reset check-grade-latency check-grade-pins-top check-grade-pins-slice; do \
+		$(MAKE) --no-print-directory $$check $(GRADE_PINS) || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL grade checks: see the lines above"; exit 1; fi; \
+	echo "PASS grade checks: flat timing, SLVT share, floorplans, clock report, macros idle in shift, reset, latency and pins"
+
+help::
+	@echo "Own checks of the 1.20 GHz grade, on its files in $(GRADE_DIR), into $(GRADE_CHECK_DIR):"
+	@echo "  check-grade-flat          setup and hold of both routed levels flat, func and shift at SS and FF"
+	@echo "  grade-flat-placed, grade-flat-cts, grade-flat-groute"
+	@echo "                            flat timing at the top's placement, tree and global route, slice as routed"
+	@echo "  grade-slice-budgets       outside time of each group of slice ports in flat timing"
+	@echo "  check-grade-slvt          SLVT share of the placed cells of each level and of the whole design"
+	@echo "  check-grade-floorplan     the floorplan check on the routed slice, under the grade's settings and limits"
+	@echo "  check-grade-floorplan-top the routed top against its floorplan, pin and layer targets"
+	@echo "  grade-clock-report        insertion and skew of clk over both levels, flat, on the routed top"
+	@echo "  check-grade-shift-idle    scan shift of all 36 chains with every staging macro held idle"
+	@echo "  check-grade-reset         the four-state reset runs on release 1.2's RTL at $(GRADE_PERIOD_NS) ns"
+	@echo "  check-grade-latency       acceptance to staging write on release 1.2's RTL at $(GRADE_PERIOD_NS) ns"
+	@echo "  grade-cell-kinds          routed cells by kind and hold cells by path, both levels"
+	@echo "  grade-setup-paths         the five worst setup paths, each level and flat"
+	@echo "  check-grade               flat timing, SLVT, floorplans, clock, shift, reset, latency and pins"
