@@ -82,6 +82,10 @@ grade_group() {
     --early build/g1200/ssc_slice/7_dplace.def --out "$OUT/signoff/ssc_slice_1200-early"
 }
 
+# The patched RTL, the updated kit and the grade's descriptions are shared
+# by the groups below, so they are written once before the groups start.
+step prepare shared-inputs make shift-eco-rtl kit-update grade-designs
+
 slice_function &
 top_function &
 layout_group &
@@ -89,10 +93,10 @@ shift_eco_group &
 grade_group &
 wait
 
-cat "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result "$OUT"/grade.result 2>/dev/null
+cat "$OUT"/prepare.result "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result "$OUT"/grade.result 2>/dev/null
 passed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^PASS")
 failed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^FAIL")
-expected=17
+expected=18
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps did not run, after a failed step before them"
