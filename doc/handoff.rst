@@ -285,3 +285,21 @@ the same file byte for byte. It differs in the following:
 - the func figures of both levels are those of the set ``eco``; shift
   setup in the slice's session falls from +7,701.5 to +7,446.7 ps, on
   the new ``scan_en`` paths
+
+Set of the 1.20 GHz grade
+-------------------------
+
+The set ``1200`` is the 1.20 GHz grade of release 1.3, written by ``make
+handoff-1200`` from the grade's final databases (``11_final`` under
+``build/g1200``) and checked by ``make check-handoff-1200``. It is timed
+on the updated kit, extracted with its raised rules, and reads the
+grade's constraints (``constraints/LEVEL_1200.sdc``), so its func models
+and SDC are at 833 ps. Its shift SDC is that of the shift ECO: ``scan_en``
+free at the scan budget and every other test pin held at 1.
+
+The set has the files, ports, pin order and outline of the set
+``shift_eco``. Every pin of both levels stands where it stands there,
+which ``make check-grade-pins-top`` and ``check-grade-pins-slice`` check
+on the DEFs. The netlists, DEFs, GDS, SPEF and timing models are the
+grade's own, since both levels were built anew from synthesis. An
+integrator takes the grade into a 943 ps slot by replacing the whole set.

@@ -221,6 +221,10 @@ Power: M1 and M2 rails, M5 straps (0.12 um at a 2.16 um pitch, 2.088 um
 over the macros to meet their M4 supply pins) and M6 straps (0.288 um at
 4.32 um), which are the slice's supply pins for the top.
 
+The 1.20 GHz grade keeps this outline and every pin of the slice where
+the 943 ps grade has it (flow/pins), so no slice pin moved. Its cells
+take 53.92% of the core, against 52.86% at 943 ps.
+
 Top
 ~~~
 
@@ -279,6 +283,10 @@ rows through the middle of the slices matter most. With bumps in two
 rows only, at the slices' outer edges, the drop was 4.3% against the
 top's 2.2%.
 
+The 1.20 GHz grade keeps the top's die, grid and bumps, and every top pin
+at the position, layer and order that it has in the 943 ps grade, because
+the processor connects to them.
+
 Static IR drop is shared out as 2.2% for the top (bump to slice pin) and
 0.8% inside a slice, counting each staging macro's Liberty power plus the
 specification's 2 mW.
@@ -294,6 +302,27 @@ the eight slice pins at 289.7 to 290.3 ps (330.7 to 331.6 ps on M5). A
 trial tree inside the placed slice gave 150 to 190 ps of latency, so the
 insertion comes to about 490 to 531 ps against the 600 ps limit. The
 top's own registers are balanced to the slices' internal latency.
+
+The 1.20 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a second speed grade of the same block: ``clk`` at
+833 ps (1.20 GHz) at SS, 0.63 V and 100 C, with the same 28 ps setup and
+8 ps hold uncertainty and hold also checked at FF. ``pclk`` and scan shift
+stay at 10 ns. Both levels are built anew on the updated kit from release
+1.2's RTL, with the clock structure above, and every other target stands
+as for the 943 ps grade.
+
+One thing differs. The dispatch registers (``u_dispatch.launch_q`` and
+``same_q``) are clocked later than the top's other registers, by two
+delay buffers ahead of their clock pins (30 and 24 ps at SS on the tree's
+estimate). The element ports' budgets count from the mean clock arrival,
+and the paths from them through the channel compare into these registers
+are the top's longest, while the paths out of them into the network have
+over 100 ps to spare. More delay made the fast corner's hold at these
+registers ask for padding on the same paths, which cost more than it
+gave. In the routed grade the insertion is 489.1 ps and the skew 49.7 ps,
+flat over both levels.
 
 Clocks and resets
 -----------------

@@ -12,6 +12,20 @@ ssc_slice,setup_slack_ns,0.152103
 ssc_slice,synth_cells,21997
 ssc_slice,timed_endpoints,27556
 ssc_slice,wire_length_um,176364
+ssc_slice_1200,bench_elements_per_cycle,1
+ssc_slice_1200,cell_area_um2,4320.81
+ssc_slice_1200,core_area_um2,8350.43
+ssc_slice_1200,die_area_um2,12397.8
+ssc_slice_1200,excepted_endpoints,0
+ssc_slice_1200,exceptions,3
+ssc_slice_1200,hold_slack_ns,0.009701
+ssc_slice_1200,period_ns,0.833
+ssc_slice_1200,power_mw,48.371
+ssc_slice_1200,setup_slack_ns,0.084194
+ssc_slice_1200,synth_cells,23871
+ssc_slice_1200,timed_endpoints,27556
+ssc_slice_1200,utilization_spec_pct,53.9219
+ssc_slice_1200,wire_length_um,177734
 ssc_slice_eco,bench_elements_per_cycle,1
 ssc_slice_eco,cell_area_um2,4190.47
 ssc_slice_eco,core_area_um2,8350.43
@@ -54,6 +68,20 @@ ssc_top,setup_slack_ns,0.103989
 ssc_top,synth_cells,15208
 ssc_top,timed_endpoints,28666
 ssc_top,wire_length_um,553607
+ssc_top_1200,bench_elements_per_cycle,8
+ssc_top_1200,cell_area_um2,4366.11
+ssc_top_1200,core_area_um2,139195
+ssc_top_1200,die_area_um2,140907
+ssc_top_1200,excepted_endpoints,324
+ssc_top_1200,exceptions,9
+ssc_top_1200,hold_slack_ns,0.004973
+ssc_top_1200,max_delays_ns,0.833
+ssc_top_1200,period_ns,0.833
+ssc_top_1200,power_mw,417.758
+ssc_top_1200,setup_slack_ns,0.019718
+ssc_top_1200,synth_cells,15263
+ssc_top_1200,timed_endpoints,28666
+ssc_top_1200,wire_length_um,557512
 ssc_top_eco,bench_elements_per_cycle,8
 ssc_top_eco,cell_area_um2,4108.28
 ssc_top_eco,core_area_um2,139195
