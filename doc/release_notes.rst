@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.20 GHz speed grade: the same block with ``clk`` at
+833 ps at SS, 0.63 V and 100 C, for the processor's higher bins. Both
+levels are built anew from synthesis on the updated kit (no withdrawn
+cell, signal-layer capacitance +10%) from release 1.2's RTL, so the
+staging macros stay idle in shift. The grade keeps the 943 ps grade's
+outlines and every pin of both levels, so it drops into the same slots.
+
+The 943 ps grade, its kit update ECO and its shift ECO are unchanged:
+rtl/, eco/, their scripts and their six configurations build as before,
+and ``make signoff`` still reproduces their recorded figures. The grade
+closed with settings and the floorplan alone, so it has no RTL change.
+
+What changed
+~~~~~~~~~~~~
+
+- The grade's constraints (``constraints/ssc_slice_1200.sdc`` and
+  ``ssc_top_1200.sdc``), with the slice's port budgets derived again from
+  flat timing (Constraints note, Port budgets of the 1.20 GHz grade).
+- ``flow/grade.mk`` builds the grade under ``build/g1200`` with the
+  943 ps grade's stage scripts, the grade's settings and a few patches
+  applied to a copy of the flow: the fixed outline, the pins copied from
+  tables of release 1.2's layouts (flow/pins), later clocks for the
+  dispatch registers, and setup slack kept in hand through hold repair.
+- New sign-off configurations ``ssc_slice_1200`` and ``ssc_top_1200`` on
+  the locked limits of the grade.
+- Own checks of the grade (``make check-grade`` and the flat timing at the
+  top's placement, tree and global route), a pin check against release
+  1.2, and the hand-off set ``1200`` (doc/handoff.rst).
+- CI adds the grade's lock and design checks at both levels and the early
+  check of its slice placed at 833 ps.
+
+Figures against the 943 ps grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures, setup at SS and hold at FF, from r25 (release 1.2) and
+r27 (the grade). Flat figures are the project's own check.
+
+============================ ================ ================ ===========
+Figure                       943 ps (1.2)     833 ps (1.3)     Target
+============================ ================ ================ ===========
+Setup, slice                 +143.9 ps        +84.2 ps         at least 0
+Setup, top                   +108.9 ps        +19.7 ps         at least 0
+Setup, flat                  +95.7 ps         +14.4 ps         at least 0
+Hold, slice / top / flat     +9.8 / +9.5 /    +9.7 / +5.0 /    at least 0
+                             +10.0 ps         +8.1 ps
+Insertion, skew (flat)       446.6, 35.8 ps   489.1, 49.7 ps   600, 100 ps
+Power, slice                 44.64 mW         48.37 mW         --
+Power, top and slices        383.53 mW        417.76 mW        --
+Slice utilization            52.86%           53.92%           52 to 54%
+IR drop, slice / top         0.45 / 1.82%     0.49 / 1.98%     0.8 / 2.2%
+SLVT, slice / top / design   3.43% design     4.79 / 16.73 /   28%
+                                              6.18%
+Standard cells, slice / top  26,644 / 26,252  26,682 / 28,122  --
+Hold cells, slice / top      --               717 / 3,996      --
+============================ ================ ================ ===========
+
+Latency is 7 edges for the first wave and 8 for the second, the CAM
+searches and allocates in one cycle, and the top bench reads
+``FIGURE elements_per_cycle`` 8. The shift of all 36 chains leaves all
+144 macro clock pins without an edge, and the four-state reset runs
+pass.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top's setup margin is the smallest of the grade (+19.7 ps at
+  sign-off, +14.4 ps flat), on the element ports' paths through the
+  channel compare into the dispatch registers. Their hold at FF is read
+  from an input column register that the fast corner clocks well ahead of
+  the dispatch, so more useful skew there costs hold padding on the same
+  paths (r27).
+- The top's hold at sign-off is +5.0 ps. The flow, timing both corners in
+  one session, reads the scan inputs' hold some 7 ps better than sign-off
+  does one corner at a time, so its routed repair aims at 12 ps.
+- Flat timing at the top's placement runs with ideal clocks, and its scan
+  port paths carry the placer's buffer strings until the repeaters go in
+  with the tree, so that checkpoint's figure is read without them.
+- The SLVT share of the top rose to 16.73% (3.4% for the whole 943 ps
+  design), still well under 28%.
+- The weaknesses of releases 1.1 and 1.2 stay.
+
 Release 1.2
 -----------
 

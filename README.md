@@ -5,9 +5,9 @@ HPC processor. It takes indexed vector stores from the vector unit, up to
 eight elements a cycle, sorts them by L2 bank channel through a
 three-stage network, merges the elements that fall in one 64-byte line,
 and writes each staged line to its bank as two masked 256-bit beats. The
-design is built on ASAP7 at 943 ps (1.06 GHz) at the slow corner, as the
-top level `ssc_top` and eight copies of the hardened partition
-`ssc_slice`, one per channel.
+design is built on ASAP7 as the top level `ssc_top` and eight copies of
+the hardened partition `ssc_slice`, one per channel, in two speed grades
+at the slow corner: 943 ps (1.06 GHz) and 833 ps (1.20 GHz).
 
 ![Routed top](doc/images/ssc_top_routed.png)
 
@@ -16,18 +16,41 @@ column on the west edge, and the clock trunk (yellow) up the input column
 and along the spine to the slices. The routed slice is in
 [doc/images/ssc_slice_routed.png](doc/images/ssc_slice_routed.png).
 
-**Status: Release 1.2** (tag `release-1.2`). Release 1.2 keeps the
-staging macros idle in scan shift: each macro clock gate's enable, and
-the macro's own read and write enable, is the port's enable ANDed with
-the inverted `scan_en`, and the gates' test enables are tied low. The
-change is a functional ECO on the kit-updated, signed-off databases of
-release 1.1. rtl/ and the benches stay as release 1.1 built them, the RTL
-change is `eco/staging_idle.patch`, which make applies to a copy, and the
-slice gains 46 cells beside its macros' clock gates with every other cell
-in place. The top keeps its netlist, placement and wires. The figures
-below come from the build of commit 8f62634 (run r25, shift power on commit fe900b0); the release run
-is r26. The release notes are in
-doc/release_notes.rst.
+**Status: Release 1.3** (tag `release-1.3`). Release 1.3 adds the
+1.20 GHz speed grade. Both levels are built anew at 833 ps from synthesis
+on the updated kit, from release 1.2's RTL, with the 943 ps grade's
+outlines and every pin of both levels where release 1.2 has them, so the
+grade drops into the same slots. Both of its configurations,
+`ssc_slice_1200` and `ssc_top_1200`, give SIGNOFF PASS. The 943 ps grade
+and its two ECOs build as before. The grade's figures below come from the
+build of commit d229e47 (run r27); the release run is r28. The release
+notes are in doc/release_notes.rst, and the grade's picture is
+[doc/images/ssc_top_1200_routed.png](doc/images/ssc_top_1200_routed.png).
+
+## The 943 ps grade against the 1.20 GHz grade
+
+Sign-off figures, setup at SS and hold at FF, from runs r25 (release 1.2,
+943 ps) and r27 (release 1.3, 833 ps). Flat figures, insertion, skew,
+SLVT, latency and the shift are the project's own checks.
+
+| Figure | 943 ps grade (1.2) | 1.20 GHz grade (1.3) | Target |
+|---|---|---|---|
+| Core clock at SS | 943 ps | 833 ps | -- |
+| Setup, slice / top / flat | +143.9 / +108.9 / +95.7 ps | +84.2 / +19.7 / +14.4 ps | at least 0 |
+| Hold at FF, slice / top / flat | +9.8 / +9.5 / +10.0 ps | +9.7 / +5.0 / +8.1 ps | at least 0 |
+| Clock insertion, skew (flat) | 446.6, 35.8 ps | 489.1, 49.7 ps | 600, 100 ps |
+| Latency to the staging write | 7 and 8 edges | 7 and 8 edges | 8 edges |
+| Throughput | 8.000 elements a cycle | 8.000 elements a cycle | 8 |
+| Functional power, slice / top with slices | 44.64 / 383.53 mW | 48.37 / 417.76 mW | -- |
+| IR drop, slice / top | 0.45 / 1.82% | 0.49 / 1.98% | 0.8 / 2.2% |
+| Slice utilization | 52.86% | 53.92% | 52 to 54% |
+| SLVT share, slice / top / design | 3.43% design | 4.79 / 16.73 / 6.18% | 28% |
+| Standard cells, slice / top | 26,644 / 26,252 | 26,682 / 28,122 | -- |
+| Hold cells, slice / top | -- | 717 / 3,996 | -- |
+| Macro clock pins with an edge in shift | 0 of 144 | 0 of 144 | 0 |
+| Withdrawn cells | 0 | 0 | 0 |
+| Top pins moved against release 1.2 | -- | 0 of 3,742 | 0 |
+| Slice pins moved | -- | 0 of 469 | listed |
 
 ## Release 1.2 against Release 1.1
 
@@ -84,6 +107,7 @@ rests on the staging macro's typical-only Liberty view is an estimate.
 | Cells | 26,000 a slice, 16,000 top, about 224,000 | routed standard cells 24,281 a slice and 25,507 top (219,755 in all); synthesis 21,997 and 15,208 | r22 | placed and routed; the top over its estimate by port, repair and hold cells |
 | Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +144.4 ps slice, +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps; insertion 446.6 ps, skew 35.8 ps; utilization 52.83% | r23, r22 | met |
 | Staging macros idle in shift (release 1.2) | no macro clock edge, enables low in shift; macros work from the first capture edge; every target kept | 0 of 144 macro clock pins toggle in the shift of all 36 chains (144 of 144 in release 1.1); capture check and RTL bench pass; setup +143.9 ps slice, +108.9 ps top, +95.7 ps flat; hold +9.8, +9.5 and +10.0 ps; shift timed at both levels with nothing unclocked; power within 0.03% | r25 | met |
+| 1.20 GHz grade (release 1.3) | 833 ps at SS, every other target as above, same outlines and top pins | setup +84.2 ps slice, +19.7 ps top, +14.4 ps flat; hold +9.7, +5.0, +8.1 ps; insertion 489.1 ps, skew 49.7 ps; utilization 53.92%; IR 0.49 and 1.98%; SLVT 6.18%; 0 top and slice pins moved; idle shift, reset, latency, throughput pass | r27 | met, both configurations SIGNOFF PASS |
 
 ## Closed and open
 
@@ -117,10 +141,25 @@ Closed:
   `ssc_slice_shift_eco` and `ssc_top_shift_eco`, own checks (`make
   check-shift-eco`, `make check-shift-power`), the hand-off set
   `shift_eco` and the picture doc/images/ssc_slice_shift_eco.png (r25).
+- Release 1.3: the 1.20 GHz grade at both levels from synthesis on the
+  updated kit (flow/grade.mk), with its constraints and derived slice
+  budgets (doc/constraints.rst), configurations `ssc_slice_1200` and
+  `ssc_top_1200` (SIGNOFF PASS, recorded), own checks (`make
+  check-grade`, flat timing at the top's checkpoints), pin checks
+  against release 1.2, the hand-off set `1200` and routed pictures of
+  both levels (r27).
 
-Open: signoff/pending holds no row.
+Open: signoff/pending holds no row. The uninterrupted `make signoff` of
+release 1.3 is run r28 (see Use below).
 
 Weaknesses seen and not yet acted on:
+
+- The 1.20 GHz grade's top has the least setup margin of the design
+  (+19.7 ps at sign-off, +14.4 ps flat), on the element ports' paths into
+  the dispatch registers, and +5.0 ps of hold. Its flow reads the scan
+  inputs' hold some 7 ps better than sign-off does, so its routed hold
+  repair aims at 12 ps. Flat timing at the top's placement runs with
+  ideal clocks and is read without the scan port paths (r27).
 
 - Release 1.2's `shift` timing clocks the macro pins as though their
   gates were open, which is pessimistic, and its top DEF is written again
@@ -160,12 +199,16 @@ and the top to 15,208 (26,000 and 16,000 estimated).
 
 ## Earlier releases
 
-Releases 1.1 and 1.0 stay buildable from their tags: `git clone` the
-project beside the shared lock folder, `git checkout release-1.1` (commit
-e9a9f52) or `release-1.0` (commit 1d9b186) and run `make signoff`, which
-rebuilds it and its sign-off in about 96 minutes (r24) or 104 minutes
-(r21). The RTL of release 1.2 is release 1.1's with the patch in eco/,
-and its make rebuilds release 1.1's databases unchanged on the way.
+Releases 1.2, 1.1 and 1.0 stay buildable from their tags: `git clone` the
+project beside the shared lock folder, `git checkout release-1.2`
+(commit 16399af), `release-1.1` (commit e9a9f52) or `release-1.0` (commit
+1d9b186) and run `make signoff`. Release 1.2's RTL is release 1.1's with
+the patch in eco/, and its make rebuilds release 1.1's databases
+unchanged on the way. Note that the lock gained the two limits files of
+the 1.20 GHz grade (`signoff/ssc_slice_1200.limits.toml` and
+`signoff/ssc_top_1200.limits.toml`), so a clone of an earlier release
+fails its lock check for want of them. That is expected: an earlier
+release is judged against the lock of its own time.
 
 ## RTL freeze
 
@@ -196,25 +239,30 @@ of the L2 buffers, a layout change.
     make check-shift-power  # shift power before and after the shift ECO, flat at TT and 10 ns
     make handoff-shift-eco  # the hand-off set after the shift ECO
     make routed-pictures  # routed and hold-cell pictures of both levels into doc/images
+    make grade         # the 1.20 GHz grade: both levels from synthesis to GDS under build/g1200
+    make check-grade   # the grade's own checks (flat timing, SLVT, floorplans, clock, idle shift, reset, latency, pins)
+    make grade-flat-placed grade-flat-cts grade-flat-groute  # flat timing at the grade top's checkpoints
+    make grade-slice-budgets  # outside times at the slice pins in the grade's flat timing
+    make handoff-1200  # the hand-off set of the grade
 
-The test command is `make ci`. It runs sign-off's lock, design, bench,
-mutant and coverage checks of both levels, the slice's flow through
-detailed placement with its constraint, equivalence and floorplan checks,
-the early sign-off run of both levels, and for release 1.2 the patched
-RTL's design and bench runs at both levels and the RTL idle bench. It
-passed its 13 steps in 17 minutes 26 seconds on 15 cores on commit
-f6763ed, with an empty HOME, beside the release run; the top's mutants
-are the longest step and the other groups run beside them.
+The test command is `make ci`. It first writes the inputs that its
+groups share (release 1.2's patched RTL, the updated kit and the grade's
+design descriptions), then runs sign-off's lock, design, bench, mutant
+and coverage checks of both levels, the slice's flow through detailed
+placement with its constraint, equivalence and floorplan checks, the
+early sign-off run of both levels, for release 1.2 the patched RTL's
+design and bench runs at both levels and the RTL idle bench, and for the
+1.20 GHz grade the lock and design checks of both levels and the early
+sign-off run on its slice placed at 833 ps on the updated kit, 18 steps
+in all. The grade's benches, its top's layout and everything after
+placement stay out of CI, since they need the grade's routed slice and
+take well over the 20 minutes CI aims at. `make signoff` runs them. The
+figures of the last CI run are in the record of the release run.
 
-`make signoff` was run on a clean clone of release 1.2 beside the working
-checkout (run r26), with `THREADS=8` and `SIGNOFF_JOBS=8`. On commit
-1a2a174 it passed the four runs of release 1.1's configurations and
-stopped at the fifth, because the shift ECO's targets did not write the
-design descriptions. After the fix (commit 73f3671) the rest of its
-recipe ran in the same clone and build: all six configurations ended
-SIGNOFF PASS under `--release`, every own check and all three hand-off
-sets passed, and all 83 recorded figures were reproduced, in 143 minutes
-in all.
+`make signoff` rebuilds both grades, the 943 ps grade's two ECOs, all
+eight whole sign-off runs under `--release`, every own check and all four
+hand-off sets, with `THREADS=8` and `SIGNOFF_JOBS=8`. Release 1.3's run
+on a clean clone is r28 in runs/.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
@@ -226,9 +274,10 @@ folder elsewhere.
 
 - `rtl/` the RTL, one module per file; `tb/` the benches and simulation
   models; `model/` the reference model and the ordering models.
-- `constraints/` the SDC of each level; `flow/` the layout scripts and
-  settings; `tools/` the tool layer; `eco/` the RTL patch of release
-  1.2's shift ECO.
+- `constraints/` the SDC of each level and grade; `flow/` the layout
+  scripts and settings, with the 1.20 GHz grade's patches in
+  `flow/grade/` and its pin tables in `flow/pins/`; `tools/` the tool
+  layer; `eco/` the RTL patch of release 1.2's shift ECO.
 - `signoff/` the sign-off configurations, limits, pending list and report
   excerpts; `designs/` the design descriptions; `tests/` the project's
   own checks and case lists.
