@@ -256,8 +256,9 @@ design and bench runs at both levels and the RTL idle bench, and for the
 sign-off run on its slice placed at 833 ps on the updated kit, 18 steps
 in all. The grade's benches, its top's layout and everything after
 placement stay out of CI, since they need the grade's routed slice and
-take well over the 20 minutes CI aims at. `make signoff` runs them. The
-figures of the last CI run are in run r27: 18 steps passed in 18 minutes 18 seconds on commit d039898, with an empty HOME, beside the release run.
+take well over the 20 minutes CI aims at. `make signoff` runs them. CI
+passed its 18 steps in 18 minutes 18 seconds on 15 cores on commit
+d039898, with an empty HOME, beside the release run (r27).
 
 `make signoff` rebuilds both grades, the 943 ps grade's two ECOs, all
 eight whole sign-off runs under `--release`, every own check and all four
