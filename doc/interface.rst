@@ -13,7 +13,8 @@ Clocks and resets
 =========== ====== ==========================================================
 Port        Dir    Description
 =========== ====== ==========================================================
-clk         in     Core clock, 943 ps. Every port but APB and scan is on it.
+clk         in     Core clock, 943 ps (833 ps in the 1.20 GHz grade). Every
+                   port but APB and scan is on it.
 rst_n       in     Core reset, active low, asynchronous at the pin.
 pclk        in     APB clock, 10 ns, asynchronous to ``clk``.
 presetn     in     APB reset, active low, asynchronous at the pin.
