@@ -66,6 +66,11 @@ searches and allocates in one cycle, and the top bench reads
 144 macro clock pins without an edge, and the four-state reset runs
 pass.
 
+The release run (r28) was one ``make signoff`` of commit d039898 on a
+clean clone: all eight configurations gave SIGNOFF PASS under
+``--release``, every own check and all four hand-off sets passed, and all
+111 recorded figures were reproduced, in 203 minutes.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 

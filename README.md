@@ -23,7 +23,8 @@ outlines and every pin of both levels where release 1.2 has them, so the
 grade drops into the same slots. Both of its configurations,
 `ssc_slice_1200` and `ssc_top_1200`, give SIGNOFF PASS. The 943 ps grade
 and its two ECOs build as before. The grade's figures below come from the
-build of commit d229e47 (run r27); the release run is r28. The release
+build of commit d229e47 (run r27), and the release run (r28) passed on
+commit d039898. The release
 notes are in doc/release_notes.rst, and the grade's picture is
 [doc/images/ssc_top_1200_routed.png](doc/images/ssc_top_1200_routed.png).
 
@@ -149,8 +150,7 @@ Closed:
   against release 1.2, the hand-off set `1200` and routed pictures of
   both levels (r27).
 
-Open: signoff/pending holds no row. The uninterrupted `make signoff` of
-release 1.3 is run r28 (see Use below).
+Open: signoff/pending holds no row.
 
 Weaknesses seen and not yet acted on:
 
@@ -263,7 +263,10 @@ d039898, with an empty HOME, beside the release run (r27).
 `make signoff` rebuilds both grades, the 943 ps grade's two ECOs, all
 eight whole sign-off runs under `--release`, every own check and all four
 hand-off sets, with `THREADS=8` and `SIGNOFF_JOBS=8`. Release 1.3's run
-on a clean clone is r28 in runs/.
+(r28) went through once without a break on a clean clone of commit
+d039898 in 203 minutes. All eight configurations gave SIGNOFF PASS under
+`--release`, every own check and all four hand-off sets passed, and all
+111 recorded figures were reproduced.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
