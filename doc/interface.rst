@@ -208,7 +208,7 @@ Offset Register    Access Reset        Fields
 0x000  CTRL        RW     0x0000_0000  [0] IRQ_EN
 0x004  TIMEOUT     RW     0x0000_0100  [15:0] DRAIN_TIMEOUT, in ``clk`` cycles
 0x008  STATUS      RO     see fields   [0] CORE_RESET, [1] IDLE, [2] FLUSH
-0x00C  ERR_STATUS  W1C    0x0000_0000  [0] ORDER, [1] ALIGN
+0x00C  ERR_STATUS  W1C    0x0000_0000  [0] ORDER, [1] ALIGN, [2] LOST
 0x010  ERR_INFO    RO     0x0000_0000  [7:0] INDEX, [10:8] LANE, [16] ORDER,
                                        [17] ALIGN, [31] VALID
 0x014  ERR_ADDR_LO RO     0x0000_0000  [31:0] address bits [31:0]
@@ -228,6 +228,16 @@ reaches ``DRAIN_TIMEOUT``, so 0 drains every line as soon as the drain
 engine can take it. A new value reaches the core within 16 ``pclk``
 cycles plus 8 ``clk`` cycles, and applies to lines already staged.
 
+From release 1.4, ``DRAIN_TIMEOUT`` of 0 turns draining by age off: a
+partial line then stays staged until it is full, until fewer than 16
+lines are free, or until a flush. Software can now leave partial lines
+for a later flush to complete, which no value could do before. A value
+of 1 drains a line one cycle later than 0 did before. The age counts
+modulo 65,536, so after a long time at 0 a change to N drains the
+oldest line within N cycles of the change, and each later line within N
+cycles of becoming the oldest. A line older than N is not always
+drained at once.
+
 Errors. An element sets ORDER or ALIGN as described under the element
 bus. ERR_STATUS bits are sticky and cleared by writing 1. ERR_INFO,
 ERR_ADDR_LO and ERR_ADDR_HI describe the first error seen while
@@ -241,6 +251,19 @@ bits alone, so their status bits are set and their details dropped. A
 clearing write between the two transfers therefore sees those bits set
 again. ``apb_irq`` is high
 while CTRL.IRQ_EN is 1 and ERR_STATUS is nonzero.
+
+From release 1.4, ERR_STATUS.LOST says that ERR_INFO does not describe
+every error. It is set by each error event that is taken but not
+recorded in ERR_INFO, either because ERR_INFO already holds an earlier
+error or because the event arrived as status bits alone. Before, software
+could not tell this from ERR_STATUS. LOST is sticky, cleared by writing
+1, and counts for ``apb_irq`` like the other bits. ERR_INFO is still
+freed only when a write leaves ERR_STATUS at zero, LOST included, so a
+handler must write back the value that it read. For example, two ORDER
+errors 2,000 cycles apart leave ERR_STATUS at 0x5. A write of 0x3 then
+leaves LOST, ``apb_irq`` and ERR_INFO as they are, and a write of 0x7
+clears all three bits and frees ERR_INFO. A status-only
+event in the cycle of a clearing write sets LOST again.
 
 Requests that meet
 ------------------
@@ -265,7 +288,8 @@ APB access during a core reset                  Completes normally. A TIMEOUT wr
                                                 reset ends.
 APB reset during a configuration transfer       The core takes the value in transfer whole, or keeps its own,
                                                 never a mix, and then takes the reset value.
-Error event and an ERR_STATUS clear together    The new error is kept.
+Error event and an ERR_STATUS clear together    The new error is kept. From release 1.4 an event that is not
+                                                recorded also sets LOST again.
 Two misses in consecutive cycles                They take different lines.
 Order of lines of different addresses at L2     Free.
 =============================================== =============================================================

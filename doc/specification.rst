@@ -145,7 +145,8 @@ one of these holds:
 
 - full
 - aged: it is the oldest open line and its age has reached
-  ``DRAIN_TIMEOUT``, or it is the oldest open line and fewer than 16
+  ``DRAIN_TIMEOUT`` (from release 1.4, only while ``DRAIN_TIMEOUT`` is
+  not 0), or it is the oldest open line and fewer than 16
   lines are free (pressure eviction). A run of 16 misses then still
   finds a line while the drain frees one every second cycle.
 - flushed: ``ctl_flush_req`` is high
@@ -168,6 +169,29 @@ stamp, modulo 2\ :sup:`16`. A line that is still open 65,536 cycles after
 its allocation, which only a bank that holds ``l2_ready`` low for that
 long can cause, may be seen as young again and then waits up to one
 more wrap.
+
+Age from release 1.4. ``DRAIN_TIMEOUT`` of 0 turns draining by age off,
+because software had no setting that leaves partial lines open for a
+later flush to complete, and 65,535 cycles is not "never". With 0 a line
+drains only when it is full, under pressure or flushed. Any other value
+N ages the oldest open line once its age reaches N, so 1 drains a line
+one cycle later than 0 did before release 1.4. In ``ssc_age`` the two
+compare results (``first_aged``, ``second_aged``) are gated by
+``timeout != 0`` and the term for a freshly appended head is 0. The
+select path into ``head_aged`` is unchanged, since it carries the
+slice's longest paths.
+
+With 0, partial lines stay open past 65,536 cycles as a normal case, so
+the wrap is no longer confined to a stalled bank. No register is added
+to remove it. After a change from 0 to N, the head line is aged once its
+age modulo 2\ :sup:`16` is N or more. That age is either there already
+or reached within N cycles, so the head drains within N cycles of the
+change (plus the configuration transfer), and each later line within N
+cycles of becoming the head, oldest first. A line that has been open
+for more than N cycles is therefore not always drained at once. For
+example, a line written at cycle 0 followed by 70,000 idle cycles
+at 0 has an age of 4,464 (70,000 modulo 65,536). A change to N = 8,000
+then drains it about 3,536 cycles later.
 
 Clock gates. CAM entries, line state, ingress entries and the drain's
 beat-1 buffer are behind clock gates (``ssc_cg``, with the test enable
