@@ -74,7 +74,7 @@ grade_run = $(call grade_env,$(1)) $(LAYOUT_TOOL) -exit -no_splash -threads $(TH
 
 # A stage's signature holds its own script, the scripts that every stage
 # sources, the patches, and its level's settings.
-GRADE_COMMON := $(LAYOUT_COMMON) $(BACKEND_COMMON) flow/pin_copy.tcl flow/gds_merge.py $(GRADE_PATCHES) \
+GRADE_COMMON := $(LAYOUT_COMMON) $(BACKEND_COMMON) flow/pin_copy.tcl flow/spares.tcl flow/gds_merge.py $(GRADE_PATCHES) \
 	$(KIT_UPDATE_DIR)/kit_update.sig
 grade_settings = flow/settings/$(1).tcl flow/settings/$(1)_$(GRADE).tcl
 

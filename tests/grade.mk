@@ -183,6 +183,28 @@ grade-setup-paths:
 		|| { tail -n 20 $(SETUP_PATHS_OUT)/flat.log; exit 1; }
 	$(call paths_table,flat)
 
+# SPARE CELLS
+# Groups, coverage, ties and chains of the spare cells at both levels, and
+# the spare list that the hand-off set carries
+GRADE_SPARES_DIR = $(GRADE_CHECK_DIR)/spares
+GRADE_SPARE_GROUPS_ssc_slice = --radius 20 --groups 28
+GRADE_SPARE_GROUPS_ssc_top = --radius 30 --groups 38 --without-flop 18
+
+# $(call grade_spares,LEVEL,MORE_LEFS)
+define grade_spares
+	@$(call grade_inputs,spare cells,$(GRADE_DIR)/$(1)/final.def $(GRADE_KIT)/lef/asap7_tech_1x_201209.lef $(GRADE_CELL_LEFS) $(2))
+	@echo "spare cells of $(1)"
+	@python3 tests/spares/check.py $(GRADE_DIR)/$(1)/final.def $(GRADE_KIT)/lef/asap7_tech_1x_201209.lef \
+		$(GRADE_CELL_LEFS) $(2) $(GRADE_SPARE_GROUPS_$(1)) --settings flow/settings/$(1)_$(GRADE).tcl \
+		--out $(GRADE_SPARES_DIR)/$(1).spares
+endef
+
+.PHONY: check-grade-spares
+check-grade-spares:
+	@mkdir -p $(GRADE_SPARES_DIR)
+	$(call grade_spares,ssc_slice,)
+	$(call grade_spares,ssc_top,$(GRADE_SLICE_LEF))
+
 # ALL CHECKS OF THE GRADE
 # Every check runs, and the target fails if any of them fails. The pin
 # checks are pointed at $(GRADE_DIR) and write under $(GRADE_CHECK_DIR).
@@ -193,10 +215,11 @@ GRADE_PINS = GRADE_PINS_DIR=$(GRADE_CHECK_DIR)/pins \
 check-grade:
 	@failed=0; \
 	for check in check-grade-flat check-grade-slvt check-grade-floorplan check-grade-floorplan-top grade-clock-report \
-		check-grade-shift-idle check-grade-reset check-grade-latency check-grade-pins-top check-grade-pins-slice; do \
+		check-grade-shift-idle check-grade-reset check-grade-latency check-grade-pins-top check-grade-pins-slice \
+		check-grade-spares; do \
 		$(MAKE) --no-print-directory $$check $(GRADE_PINS) || failed=1; done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL grade checks: see the lines above"; exit 1; fi; \
-	echo "PASS grade checks: flat timing, SLVT share, floorplans, clock report, macros idle in shift, reset, latency and pins"
+	echo "PASS grade checks: flat timing, SLVT share, floorplans, clock report, macros idle in shift, reset, latency, pins and spares"
 
 help::
 	@echo "Own checks of the 1.20 GHz grade, on its files in $(GRADE_DIR), into $(GRADE_CHECK_DIR):"
@@ -213,4 +236,5 @@ help::
 	@echo "  check-grade-latency       acceptance to staging write on release 1.2's RTL at $(GRADE_PERIOD_NS) ns"
 	@echo "  grade-cell-kinds          routed cells by kind and hold cells by path, both levels"
 	@echo "  grade-setup-paths         the five worst setup paths, each level and flat"
-	@echo "  check-grade               flat timing, SLVT, floorplans, clock, shift, reset, latency and pins"
+	@echo "  check-grade-spares        spare groups, their distance to every cell, ties and chains, and the spare lists"
+	@echo "  check-grade               flat timing, SLVT, floorplans, clock, shift, reset, latency, pins and spares"

@@ -31,3 +31,29 @@ set scan_repeater_first_step 60.0
 # scan inputs' hold 7 ps worse than the flow with both corners loaded.
 set hold_margin 5.0
 set routed_hold_margin 12.0
+
+# SPARE CELLS
+set spare_gates {NAND2x1_ASAP7_75t_L NAND3x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR3x1_ASAP7_75t_L
+  INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L
+  OAI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AO22x2_ASAP7_75t_L}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+
+# The port bands, the spine and the input column, x0 x1 y0 y1 in um,
+# columns, rows, clock. Cells in a band lie within 27.3 um of a centre, in
+# the spine within 28.2 um, and in the column within 27.7 um. The port
+# bands hold only buffers, far from any register, so their groups have no
+# flip-flop: one there drew the top's register tree out to both edges.
+set spare_regions {
+  {30.0 520.0 1.08 2.97 9 1 none}
+  {30.0 520.0 264.06 265.95 9 1 none}
+  {24.2 524.4 112.9 154.2 13 1 clk}
+  {1.2 24.2 3.8 256.0 1 5 clk}
+}
+
+# APB slave and dispatch: patterns, groups, clock. The input registers
+# fill the column, whose grid covers them.
+set spare_control_areas {
+  {{u_apb.*} 1 pclk}
+  {{u_dispatch.*} 1 clk}
+}
