@@ -15,19 +15,22 @@ Specification states it under Slice.
 Each model is run at the smallest size at which requests collide, and
 again once for each faulty variant that it keeps as a counterexample. A
 variant is selected by a boolean constant in the model file, so the same
-file shows the rule holding and the fault it prevents.
+file shows the rule holding and the fault it prevents. The pipeline model
+has one more run that must hold, with ``DRAIN_TIMEOUT`` at 0 as release 1.4
+defines it (see Timeout off).
 
 ============================ ============ ============== ======== ============================================================
 Run                          Constant     States         Time     Result
 ============================ ============ ============== ======== ============================================================
-``messages``                 none         3,476,380      50 s     holds
-``messages_release``         BUG_RELEASE  1,850,955      93 s     flush done before every flushed byte reached L2
-``pipeline``                 none         13,227,216     134 s    holds
-``pipeline_alloc``           BUG_ALLOC    632,536        10 s     line allocated twice while valid
+``messages``                 none         3,476,380      54 s     holds
+``messages_release``         BUG_RELEASE  1,850,955      97 s     flush done before every flushed byte reached L2
+``pipeline``                 none         13,227,216     146 s    holds
+``pipeline_alloc``           BUG_ALLOC    632,536        11 s     line allocated twice while valid
 ``pipeline_forward``         BUG_FORWARD  498            0 s      mask macro read and written at one address in one edge
+``pipeline_timeout_off``     TIMEOUT_OFF  6,633,548      46 s     holds
 ============================ ============ ============== ======== ============================================================
 
-The two models that hold run on four threads, the variants on one, so that
+The runs that hold use four threads, the faulty variants one, so that
 the search returns the shortest trace. Times are from one ``make model``
 on the shared 15-core machine and move with its load. The pipeline run
 peaks at about 1 GB.
@@ -143,6 +146,8 @@ Checks:
   data check runs at every rise of ``ctl_flush_done`` and at the end of a
   run.
 - A full line has every byte of its own occupant, as an invariant.
+- With the timeout off, a line that is not full may be taken only under
+  pressure or a flush. Any other take of it is an error.
 - Deadlock. A clock edge can always fire, so the checker's own deadlock
   test shows little here. Instead, while ``ctl_flush_req`` is high and L2
   takes every beat, the slice must be empty within 16 edges. The longest
@@ -164,6 +169,32 @@ Left out: the top beyond its partition protocol, resets during a run,
 scan and clock gates, the age counter and its wrap, an all-zero byte
 enable, and throughput and latency.
 
+Timeout off
+-----------
+
+From release 1.4 a ``DRAIN_TIMEOUT`` of 0 turns draining by age off. The
+pipeline model takes this as the constant ``TIMEOUT_OFF``. When it is set,
+``aged`` is never offered, and the take check above fails on a take of a
+partial line without pressure or a flush. A partial line therefore stays
+open until it is full, until no line is free (pressure) or until a flush.
+The progress check is the flush bound as before. It needs no aging, so it
+holds in this run too, and while a line is free a flush is now the only
+way for a partial line to leave.
+
+At four elements this run reaches only states that the ``pipeline`` run
+reaches too, because the checker may always withhold ``aged``. It then
+misses two cover points, a miss that stalls and a hit behind a predecessor
+of unknown mask, which at this size need a line taken by age. The run
+therefore has five elements (``STALE`` is 6), and it reaches every cover
+point. A copy that still offers ``aged`` while ``TIMEOUT_OFF`` is set stops
+on the take check after 59 states.
+
+Left out for release 1.4: the value 1, which ages a line one cycle later
+than 0 did before (``aged`` stands for every nonzero value and has no
+cycle count), a change of the timeout during a run, the age wrap that
+lines left open at 0 now reach as a normal case, and ERR_STATUS.LOST,
+since the model has no APB.
+
 Cover points
 ------------
 
@@ -181,7 +212,8 @@ A cover point that a run never reaches fails the run.
   of unknown mask that marks its line, a full line taken ahead of the
   oldest, a take under pressure, a take by the flush, a hit on a line taken
   at the same edge, a beat held by ``l2_ready``, a flush done after a line
-  drained.
+  drained, a partial line that stays open while the slice is otherwise
+  idle.
 
 Decisions
 ---------
@@ -308,5 +340,5 @@ cover point is missed, or a variant ends in any way other than its own
 error. A run that passes its time limit of 300 s fails. Each run leaves
 its log, with the trace, in ``build/model/NAME.log`` and a one-line
 result in ``build/model/NAME.verdict``. The target needs ``rumur`` (Debian
-package ``rumur``) and a C compiler. It takes about six minutes with
+package ``rumur``) and a C compiler. It takes about seven minutes with
 compilation and is not part of CI.

@@ -17,6 +17,10 @@ const
   -- stage 6 writes the same line.
   BUG_FORWARD : false;
 
+  -- When set, DRAIN_TIMEOUT is 0, which turns draining by age off from
+  -- release 1.4. The oldest open line is then never offered as aged.
+  TIMEOUT_OFF : false;
+
 type
   line_t : 0..LINES-1;
   line_option_t : 0..LINES;              -- LINES stands for none
@@ -441,12 +445,19 @@ begin
       end;
     end;
   end;
+  cover "partial line stays open while the slice is otherwise idle"
+    take = LINES & !flush_req & queue_count = 0 & !stage5.valid & !stage6.valid
+    & taken_count = 0 & !read.valid & !output.valid
+    & (exists l : line_t do line[l].valid & line[l].open & !line[l].full end);
   if take != LINES then
     cover "full line taken ahead of the oldest open line"
       line[take].full & order_count > 0 & order[0] != take & line[order[0]].open;
     cover "oldest line taken under pressure"
       !line[take].full & !aged & !flush_req;
     cover "line taken by the flush" !line[take].full & !aged & free_count() >= PRESSURE;
+    if TIMEOUT_OFF & !line[take].full & free_count() >= PRESSURE & !flush_req then
+      error "partial line taken with the timeout off, without pressure or a flush";
+    end;
     cover "element hits a line taken at the same edge" hit & hit_line = take;
   end;
 
@@ -659,11 +670,12 @@ end;
 -- request. The request falls only after done has been seen high.
 
 -- A ready or aged input is offered only in a cycle where it can make a
--- difference, which leaves the reachable states as they are.
+-- difference, which leaves the reachable states as they are. With the
+-- timeout off, aged is never offered.
 function inputs_matter(ready : boolean; aged : boolean) : boolean;
 begin
   return (!ready | output.valid)
-       & (!aged | (!took & !flush_req & free_count() >= PRESSURE
+       & (!aged | (!TIMEOUT_OFF & !took & !flush_req & free_count() >= PRESSURE
                    & (exists l : line_t do line[l].valid & line[l].open end)
                    & !(exists l : line_t do line[l].valid & line[l].open & line[l].full end)));
 end;
