@@ -232,7 +232,8 @@ From release 1.4, ``DRAIN_TIMEOUT`` of 0 turns draining by age off: a
 partial line then stays staged until it is full, until fewer than 16
 lines are free, or until a flush. Software can now leave partial lines
 for a later flush to complete, which no value could do before. A value
-of 1 drains a line one cycle later than 0 did before. The age counts
+of 1 takes a line one cycle later than 0 did before, so an element for
+the same address two cycles behind now merges into it. The age counts
 modulo 65,536, so after a long time at 0 a change to N drains the
 oldest line within N cycles of the change, and each later line within N
 cycles of becoming the oldest. A line older than N is not always
@@ -262,8 +263,11 @@ freed only when a write leaves ERR_STATUS at zero, LOST included, so a
 handler must write back the value that it read. For example, two ORDER
 errors 2,000 cycles apart leave ERR_STATUS at 0x5. A write of 0x3 then
 leaves LOST, ``apb_irq`` and ERR_INFO as they are, and a write of 0x7
-clears all three bits and frees ERR_INFO. A status-only
-event in the cycle of a clearing write sets LOST again.
+clears all three bits and frees ERR_INFO. A status-only event in the
+cycle of a clearing write sets LOST and its own status bits again. If
+that write leaves ERR_STATUS at zero, ERR_INFO is still freed in that
+cycle, so ERR_STATUS then reads LOST with the event's bits while
+ERR_INFO.VALID is 0.
 
 Requests that meet
 ------------------

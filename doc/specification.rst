@@ -174,8 +174,11 @@ Age from release 1.4. ``DRAIN_TIMEOUT`` of 0 turns draining by age off,
 because software had no setting that leaves partial lines open for a
 later flush to complete, and 65,535 cycles is not "never". With 0 a line
 drains only when it is full, under pressure or flushed. Any other value
-N ages the oldest open line once its age reaches N, so 1 drains a line
-one cycle later than 0 did before release 1.4. In ``ssc_age`` the two
+N ages the oldest open line once its age reaches N, so with 1 a line is
+aged and taken one cycle later than with 0 before release 1.4. A lone
+element still reaches L2 at the same edge, since its read waits for its
+write, but an element for the same tag two edges behind now merges into
+the line where it used to open a second one. In ``ssc_age`` the two
 compare results (``first_aged``, ``second_aged``) are gated by
 ``timeout != 0`` and the term for a freshly appended head is 0. The
 select path into ``head_aged`` is unchanged, since it carries the
