@@ -117,6 +117,7 @@ equiv-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
 
 # RELEASE 1.3: THE 1.20 GHZ GRADE
 -include flow/grade.mk
+-include flow/metal_eco.mk
 
 # CONSTRAINT CHECK
 # Fails on an unconstrained endpoint or a constraint that matches nothing,
