@@ -210,3 +210,71 @@ the floorplan, so it has no RTL change and needed no further review.
             798.6 ps, the top 834.1 ps and flat 847.1 ps, step are recorded with their worst paths.
             so the worst case at 833 ps is flat (-14 ps).
 == ======== ============================================= ============================================= =====================================
+
+Review of the metal-only ECO's RTL (release 1.4)
+------------------------------------------------
+
+Release 1.4's RTL patch (``ssc_age`` and ``ssc_apb``) was reviewed against
+the specification change (Specification, Slice; Interface, Registers).
+Every row was shown on the patched RTL or on the grade's routed slice.
+Timing is at SS with wires estimated from placement, as in the ECO's trial.
+
+== ======== ============================================= ============================================= =====================================
+#  Severity Failing case                                  Fix                                           Covered by
+== ======== ============================================= ============================================= =====================================
+1  medium   In the grade's slice netlist ``head_removed`` Gate the valid side of the select instead.    Trial timing of the slice edit on the
+            picks the stamp ahead of one shared age       Each OAI22 that chooses between the compare   grade's base; equivalence of the
+            compare, so the compare's output lies on the  and the zero test takes valid AND timeout !=  edited slice with the patched RTL
+            worst path into ``head_aged``, from           0 on its valid input (a NOR2 and a NOR3 of    (not yet built)
+            ``u_merge.stage5_line`` through the take, the the group beside ``head_aged``, on the valid
+            stamp select and the subtractor (+85.0 ps).   flops' inverted outputs and the zero test),
+            Gating that compare, as the patch's comment   and its zero-test input goes to the tie net.
+            and the Specification describe, leaves +46.1  The function is the patch's, with the same
+            ps and makes ``head_aged`` the slice's worst  two spares, and ``head_aged`` keeps +85.1 ps
+            endpoint (+51.0 ps before). An AND at the     and the slice +51.0 ps. The comment and the
+            register's input leaves +41.4 ps.             Specification should name the valid select,
+                                                          not the compares.
+2  medium   A handler written for release 1.3 clears with None in the RTL, since the Interface note     Top bench ``registers`` of release
+            a fixed 0x3. Two ORDER errors 2,000 cycles    asks for the value read to be written back.   1.4 (a write of 0x3 after two errors
+            apart leave ERR_STATUS at 0x5 and the write   The release notes of 1.4 must list this as a  keeps LOST and ``apb_irq``)
+            leaves 0x4, so with IRQ_EN set ``apb_irq``    change that software sees.
+            stays high, the handler is entered again
+            without end, and ERR_INFO is never freed for
+            a later error.
+3  low      A beat with ORDER on lane 1 and ALIGN on lane Wording only. LOST marks an error event that  Top bench ``registers`` (the lowest
+            5 is one event. ERR_INFO describes lane 1     was not recorded, and the other faulty lanes  faulty lane in each position, against
+            alone, ERR_STATUS reads 0x3 and LOST stays 0, of a recorded beat set no LOST. The RTL       the reference model)
+            although the Interface note opens by saying   follows this rule.
+            that LOST marks an ERR_INFO that does not
+            describe every error.
+== ======== ============================================= ============================================= =====================================
+
+The rest of the patch was found sound in short simulations of the patched
+RTL:
+
+- ``ssc_apb`` on its own. LOST resets to 0, clears on a written 1, and an
+  unrecorded event in the cycle of its clearing write sets it again.
+  ERR_INFO is freed only by a write that leaves all three bits at zero. A
+  status-only event in a clearing write leaves 0x5 with ERR_INFO.VALID at
+  0, a recorded event in a clearing write sets no LOST, bit 2 reads back,
+  and LOST alone holds ``apb_irq``. A variant in which the clearing write
+  wins fails these runs.
+- ``ssc_age`` in lockstep with release 1.3's module over 1.2 million
+  cycles of random appends, oldest and full takes, counter jumps and
+  timeouts of 0, 1, 2, 3 to 40 and 60,000 to 65,535. ``head_aged`` matches
+  at every nonzero timeout and is never set at 0.
+- the slice. With 1, a lone element reaches L2 at the same edge as with 0
+  before, and six elements of one tag in consecutive cycles leave as two
+  lines where 0 made three. With 0, two partial lines stay for 3,000
+  cycles with ``ctl_idle`` low and leave with the flush. The
+  Specification's example (70,000 idle cycles, then 8,000) reaches L2
+  3,540 cycles after the change. A line aged 65,534 or 65,535 at the
+  change is aged only after the wrap and reaches L2 8,004 to 8,005 cycles
+  later, against 5 cycles for a younger line, which the stated bound
+  allows.
+
+Not reached: pressure at 0 and flushes under load (left to the slice bench
+``timeout_off``), the top's edit of the APB slave (its gate count, and the
+one spare flip-flop on ``pclk``, which LOST takes), four-state and
+gate-level runs, and the release 1.4 benches and reference model
+themselves.

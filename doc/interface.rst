@@ -253,10 +253,11 @@ clearing write between the two transfers therefore sees those bits set
 again. ``apb_irq`` is high
 while CTRL.IRQ_EN is 1 and ERR_STATUS is nonzero.
 
-From release 1.4, ERR_STATUS.LOST says that ERR_INFO does not describe
-every error. It is set by each error event that is taken but not
-recorded in ERR_INFO, either because ERR_INFO already holds an earlier
-error or because the event arrived as status bits alone. Before, software
+From release 1.4, ERR_STATUS.LOST says that an error event was taken
+whose details ERR_INFO does not hold, either because ERR_INFO already
+held an earlier error or because the event arrived as status bits alone.
+An event is one beat's errors, so the other faulty lanes of a recorded
+beat set no LOST. Before, software
 could not tell this from ERR_STATUS. LOST is sticky, cleared by writing
 1, and counts for ``apb_irq`` like the other bits. ERR_INFO is still
 freed only when a write leaves ERR_STATUS at zero, LOST included, so a
