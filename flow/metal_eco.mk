@@ -64,3 +64,100 @@ metal-eco-rtl: $(METAL_ECO_RTL_DIR)/patched $(METAL_ECO_BENCH_DIR)/patched $(MET
 help::
 	@echo "Metal-only ECO (release 1.4):"
 	@echo "  metal-eco-rtl             release 1.4's RTL, benches and design descriptions in $(METAL_ECO_DIR)"
+
+# SYNTHESIS OF THE PATCHED RTL
+# Sign-off proves each ECO netlist equal to release 1.4's RTL synthesized
+# as the base was. The top is synthesized on the ECO slice's views.
+METAL_ECO_SLICE_DIR := $(METAL_ECO_DIR)/ssc_slice
+METAL_ECO_TOP_DIR := $(METAL_ECO_DIR)/ssc_top
+METAL_ECO_SLICE_VIEWS := $(METAL_ECO_SLICE_DIR)/views/ssc_slice.lef \
+	$(foreach corner,$(LAYOUT_CORNERS),$(METAL_ECO_SLICE_DIR)/views/ssc_slice_$(corner).lib)
+
+# $(call metal_eco_synthesis,LEVEL,RTL,VIEWS)
+define metal_eco_synthesis
+$(METAL_ECO_DIR)/$(1)/1_synth.sig: $(filter $(BUILD)/%,$(3)) $(METAL_ECO_RTL_DIR)/patched FORCE
+	$$(call signature,$(2) constraints/$(1)_$(GRADE).sdc $(SYNTH_SCRIPT) tools/tools.mk $(PORT_HELPER) $(3) $(SYNTH_KIT),\
+		grade=$(GRADE) level=$(1) variant=kitupdate lines=$(LINES) release=1.4 $(TOOL_VERSIONS))
+
+$(METAL_ECO_DIR)/$(1)/1_synth.v: $(METAL_ECO_DIR)/$(1)/1_synth.sig
+	@rm -f $$@
+	@echo "release 1.4: synthesis of $(1)"
+	@$$(call synthesize,$(1),$(METAL_ECO_DIR)/$(1),kitupdate,$(2),$(filter %.lib,$(3)),$(filter %.lef,$(3)),constraints/$(1)_$(GRADE).sdc) \
+		> $(METAL_ECO_DIR)/$(1)/1_synth.log 2>&1 || { tail -n 40 $(METAL_ECO_DIR)/$(1)/1_synth.log; exit 1; }
+	@cat $(METAL_ECO_DIR)/$(1)/1_synth_counts.txt
+endef
+
+$(eval $(call metal_eco_synthesis,ssc_slice,$(METAL_ECO_SLICE_RTL),))
+$(eval $(call metal_eco_synthesis,ssc_top,$(METAL_ECO_TOP_RTL),$(METAL_ECO_SLICE_DIR)/views/ssc_slice_SS.lib $(METAL_ECO_SLICE_DIR)/views/ssc_slice.lef))
+
+# THE ECO
+# A scripted stage at each level on the routed, signed-off base: the edit
+# of flow/metal_eco/LEVEL.tcl on spare cells, the changed nets routed again
+# on their own, and the final views. The base's folders are only read.
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_lib.tcl flow/settings/metal_eco.tcl flow/edits.tcl
+
+# $(call metal_eco_env,LEVEL,EDITS)
+metal_eco_env = $(call grade_env,$(1)) RESULTS=$(abspath $(METAL_ECO_DIR)/$(1)) \
+	SLICE_VIEW_DIR=$(abspath $(METAL_ECO_SLICE_DIR)/views) ECO_START=$(abspath $(GRADE_DIR)/$(1)/11_final.odb) \
+	ECO_EDITS=$(2)
+
+METAL_ECO_INPUTS_ssc_slice :=
+METAL_ECO_INPUTS_ssc_top := $(METAL_ECO_SLICE_VIEWS) $(METAL_ECO_SLICE_DIR)/final.gds
+
+# $(call metal_eco_stage,LEVEL)
+define metal_eco_stage
+$(METAL_ECO_DIR)/$(1)/eco.sig: $(GRADE_DIR)/$(1)/11_final.odb $(METAL_ECO_INPUTS_$(1)) $(GRADE_FLOW)/ready FORCE
+	$$(call signature,$(GRADE_DIR)/$(1)/11_final.odb $(METAL_ECO_INPUTS_$(1)) flow/metal_eco/$(1).tcl \
+		$(METAL_ECO_SCRIPTS) $(GRADE_COMMON) $(call grade_settings,$(1)) constraints/$(1)_$(GRADE).sdc,\
+		release=1.4 level=$(1) $(TOOL_VERSIONS))
+
+$(METAL_ECO_DIR)/$(1)/11_final.odb: $(METAL_ECO_DIR)/$(1)/eco.sig
+	@echo "release 1.4: metal-only ECO of $(1)"
+	@$(call metal_eco_env,$(1),$(1)) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/metal_eco.tcl \
+		> $(METAL_ECO_DIR)/$(1)/eco.log 2>&1 || { tail -n 30 $(METAL_ECO_DIR)/$(1)/eco.log; exit 1; }
+	@grep -h "^report: \(route\|cells\|setup\|hold\|wire\)\|^metal-only edit: \(spares\|nets\)" $(METAL_ECO_DIR)/$(1)/eco.log
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call metal_eco_stage,$(level))))
+
+$(METAL_ECO_DIR)/%/final.def $(METAL_ECO_DIR)/%/final.v $(METAL_ECO_DIR)/%/final.gds $(METAL_ECO_DIR)/%/final.spef: \
+		$(METAL_ECO_DIR)/%/11_final.odb
+	@test -f $@
+
+# SLICE VIEWS
+# One session a corner, from the ECO slice and its extracted wires
+$(METAL_ECO_SLICE_DIR)/views/views.sig: $(METAL_ECO_SLICE_DIR)/11_final.odb $(METAL_ECO_SLICE_DIR)/final.spef FORCE
+	$(call signature,$(METAL_ECO_SLICE_DIR)/11_final.odb $(METAL_ECO_SLICE_DIR)/final.spef flow/views.tcl $(GRADE_COMMON) \
+		$(call grade_settings,ssc_slice) constraints/ssc_slice_$(GRADE).sdc,release=1.4 corners=$(LAYOUT_CORNERS) $(TOOL_VERSIONS))
+
+$(METAL_ECO_SLICE_DIR)/views/ssc_slice_%.lib: $(METAL_ECO_SLICE_DIR)/views/views.sig
+	@echo "release 1.4: timing view of ssc_slice at $*"
+	@CORNER=$* $(call metal_eco_env,ssc_slice,ssc_slice) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) \
+		$(GRADE_FLOW)/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
+
+$(METAL_ECO_SLICE_DIR)/views/ssc_slice.lef: $(METAL_ECO_SLICE_DIR)/views/ssc_slice_SS.lib
+	@test -f $@
+
+# TRIAL
+# The edit timed on the base with wires estimated from placement, before
+# and after, through every net that it changes
+$(METAL_ECO_DIR)/trial/%.txt: $(GRADE_DIR)/%/11_final.odb flow/metal_eco/%.tcl flow/metal_eco_trial.tcl flow/metal_eco_lib.tcl \
+		$(GRADE_FLOW)/ready
+	@mkdir -p $(@D)
+	@TRIAL_REPORT=$(abspath $@) $(call metal_eco_env,$*,$*) SLICE_VIEW_DIR=$(abspath $(GRADE_SLICE_DIR)/views) \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/metal_eco_trial.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -n 20 $(@D)/$*.log; exit 1; }
+	@grep -h "^metal-only edit: \(spares\|nets\)" $(@D)/$*.log
+
+METAL_ECO_FINAL := $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(METAL_ECO_DIR)/$(level)/,final.def final.v final.gds 1_synth.v))
+
+.PHONY: metal-eco-trial metal-eco-slice metal-eco-top metal-eco
+metal-eco-trial: $(METAL_ECO_DIR)/trial/ssc_slice.txt $(METAL_ECO_DIR)/trial/ssc_top.txt
+metal-eco-slice: $(addprefix $(METAL_ECO_SLICE_DIR)/,final.def final.v final.gds 1_synth.v) $(METAL_ECO_SLICE_VIEWS)
+metal-eco-top: $(addprefix $(METAL_ECO_TOP_DIR)/,final.def final.v final.gds 1_synth.v)
+metal-eco: metal-eco-slice metal-eco-top
+
+help::
+	@echo "  metal-eco-trial           the edits timed on the bases before the ECO, in $(METAL_ECO_DIR)/trial"
+	@echo "  metal-eco-slice, metal-eco-top, metal-eco"
+	@echo "                            the metal-only ECO of each level on the 1.20 GHz base, with the patched RTL synthesized"

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(PROJECT_DIR)/flow/settings/metal_eco.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/edits.tcl
+
+# BASE
+# The signed-off base, timed at both repair corners
+define_corners {*}$repair_corners
+read_physical
+foreach corner $repair_corners {
+  foreach lib [concat [corner_libs $corner] [string map [list CORNER $corner] $block_libs]] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_START)
+set ssc_mode func
+read_built_constraints
+source $rc_tcl
+set block [ord::get_db_block]
+set start_state [cell_state]
+
+# EDIT
+# The router's session is opened ahead of the edit, which takes spare cells
+# only.
+follow_edits
+source $::env(FLOW_DIR)/metal_eco_lib.tcl
+source $::env(PROJECT_DIR)/flow/metal_eco/$::env(ECO_EDITS).tcl
+eco_report
+if {![llength $eco_nets]} {
+  fail "metal-only ECO: the edit changes no net"
+}
+
+# ROUTE
+# Every other signal net is held as it is, so the router moves no
+# neighbour and no clock trunk to make way. The changed nets lose their old
+# wiring and are routed again on M2 to M4 alone, so that no via on V4 and
+# no wire on M5 or above changes.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getName] ni $eco_nets && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+foreach name $eco_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_net_routing -layers $metal_eco_layers [get_nets $eco_nets]
+set result [follow_edits -detailed -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"]
+puts "report: route of the changed nets: $result"
+foreach net $held {
+  $net setDoNotTouch 0
+}
+if {[dict get $result violations] > 0} {
+  fail "metal-only ECO: the route left [dict get $result violations] violations"
+}
+
+# Not a cell may have been added, removed, moved or resized.
+set end_state [cell_state]
+if {[dict size $end_state] != [dict size $start_state]} {
+  fail "metal-only ECO: [dict size $start_state] cells before, [dict size $end_state] after"
+}
+dict for {name state} $start_state {
+  if {![dict exists $end_state $name] || [dict get $end_state $name] ne $state} {
+    fail "metal-only ECO: cell $name changed"
+  }
+}
+puts "report: cells unchanged, [llength $eco_used] spares used, [llength $eco_nets] nets routed again"
+
+# FINAL VIEWS
+write_db [stage_path 11_final.odb]
+write_def [stage_path final.def]
+set physical_only {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {[[[ord::get_db] findMaster $master] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    lappend physical_only $master
+  }
+}
+write_verilog -remove_cells $physical_only [stage_path final.v]
+set changed [open [stage_path changed_nets.txt] w]
+puts $changed [join [lsort $eco_nets] \n]
+close $changed
+
+# GDS
+set gds_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set merge [list $python $::env(FLOW_DIR)/gds_merge.py --def [stage_path final.def] --tech $gds_tech \
+  --allow-empty [join $empty_gds_cells |] --out [stage_path final.gds]]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] {
+  lappend merge --lef $lef
+}
+foreach gds $cell_gds {
+  lappend merge --gds $gds
+}
+if {[info exists block_gds]} {
+  foreach gds $block_gds {
+    lappend merge --block-gds $gds
+  }
+}
+puts [exec {*}$merge 2>@1]
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [stage_path final.spef]
+foreach corner $repair_corners {
+  read_spef -corner $corner [stage_path final.spef]
+}
+read_built_constraints
+source $::env(FLOW_DIR)/report.tcl
+report_corners $repair_corners
+puts [format "report: wire length %.0f um" [routed_length]]
