@@ -57,3 +57,9 @@ set spare_control_areas {
   {{u_apb.*} 1 pclk}
   {{u_dispatch.*} 1 clk}
 }
+
+# PORT BUFFERS
+# Setup repair took out the buffer behind rst_n in the first build with
+# spare cells, so the ports get their buffers back after repair on the
+# global route.
+set mend_port_buffers 1
