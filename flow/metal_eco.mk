@@ -94,7 +94,7 @@ $(eval $(call metal_eco_synthesis,ssc_top,$(METAL_ECO_TOP_RTL),$(METAL_ECO_SLICE
 # A scripted stage at each level on the routed, signed-off base: the edit
 # of flow/metal_eco/LEVEL.tcl on spare cells, the changed nets routed again
 # on their own, and the final views. The base's folders are only read.
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_lib.tcl flow/settings/metal_eco.tcl flow/edits.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_lib.tcl flow/settings/metal_eco.tcl flow/edits.tcl flow/held_wiring.py
 
 # $(call metal_eco_env,LEVEL,EDITS)
 metal_eco_env = $(call grade_env,$(1)) RESULTS=$(abspath $(METAL_ECO_DIR)/$(1)) \

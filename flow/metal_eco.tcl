@@ -22,7 +22,15 @@ set start_state [cell_state]
 
 # EDIT
 # The router's session is opened ahead of the edit, which takes spare cells
-# only.
+# only. Every cell is locked first, because the session otherwise removes
+# fill wherever it sees a need for room.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
 follow_edits
 source $::env(FLOW_DIR)/metal_eco_lib.tcl
 source $::env(PROJECT_DIR)/flow/metal_eco/$::env(ECO_EDITS).tcl
@@ -33,9 +41,12 @@ if {![llength $eco_nets]} {
 
 # ROUTE
 # Every other signal net is held as it is, so the router moves no
-# neighbour and no clock trunk to make way. The changed nets lose their old
-# wiring and are routed again on M2 to M4 alone, so that no via on V4 and
-# no wire on M5 or above changes.
+# neighbour and no clock trunk to make way. New nets, nets that lost a pin
+# and nets whose wiring stays on M4 and below are routed anew on M2 to M4
+# alone. A net that only gained pins and has wiring above M4 keeps it, and
+# the router adds branches to its new pins. The edit must keep such nets
+# few, since nothing but the route itself holds their branches off the
+# held layers; sign-off's frozen check judges the result.
 set held {}
 foreach net [$block getNets] {
   if {[$net getName] ni $eco_nets && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
@@ -43,17 +54,31 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-foreach name $eco_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set base_def [file dirname $::env(ECO_START)]/final.def
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set kept [exec $python $::env(PROJECT_DIR)/flow/held_wiring.py --top-metal $metal_eco_top_metal $base_def {*}$eco_nets]
+foreach name $kept {
+  if {$name in $eco_ripped} {
+    fail "metal-only ECO: $name loses a pin and has wiring above M$metal_eco_top_metal"
   }
 }
-set_net_routing -layers $metal_eco_layers [get_nets $eco_nets]
+puts "report: nets that keep wiring above M$metal_eco_top_metal: [llength $kept] [lsort $kept]"
+foreach name $eco_nets {
+  if {$name ni $kept} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set_net_routing -layers $metal_eco_layers [get_nets [lmap name $eco_nets {expr {$name in $kept ? [continue] : $name}}]]
 set result [follow_edits -detailed -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"]
 puts "report: route of the changed nets: $result"
 foreach net $held {
   $net setDoNotTouch 0
+}
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
 }
 if {[dict get $result violations] > 0} {
   fail "metal-only ECO: the route left [dict get $result violations] violations"

@@ -6,6 +6,7 @@
 set eco_block [ord::get_db_block]
 set eco_used {}
 set eco_nets {}
+set eco_ripped {}
 set eco_log {}
 
 proc eco_fail {message} {
@@ -33,15 +34,21 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The free spare gates of the group nearest to an instance, by their
-# positions in the group's gate list
-proc eco_group_near {inst} {
+# The group nearest to an instance; with a clock, only groups whose
+# flip-flop is clocked from it, and never the groups in exclude
+proc eco_group_near {inst {clock ""} {exclude {}}} {
   lassign [eco_center $inst] x y
   set best ""
   set best_distance -1
   foreach spare [$::eco_block getInsts] {
-    if {![regexp {^spare_(\d+)_tie$} [$spare getName] -> group]} {
+    if {![regexp {^spare_(\d+)_tie$} [$spare getName] -> group] || $group in $exclude} {
       continue
+    }
+    if {$clock ne ""} {
+      set flop [$::eco_block findInst spare_${group}_flop]
+      if {$flop eq "NULL" || ![string match *$clock* [[[$flop findITerm CLK] getNet] getName]]} {
+        continue
+      }
     }
     lassign [eco_center $spare] sx sy
     set distance [expr {hypot($sx - $x, $sy - $y)}]
@@ -87,6 +94,9 @@ proc eco_connect {inst pin net_name} {
   # move only.
   set old [$iterm getNet]
   eco_touch $old
+  if {$old ne "NULL" && [$old getName] ni $::eco_ripped} {
+    lappend ::eco_ripped [$old getName]
+  }
   set held [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
   if {$old ne "NULL"} {
     lappend held $old [$old isDoNotTouch]
@@ -108,6 +118,7 @@ proc eco_connect {inst pin net_name} {
 proc eco_report {} {
   puts "metal-only edit: spares used [llength $::eco_used]: [lsort $::eco_used]"
   puts "metal-only edit: nets changed [llength $::eco_nets]: [lsort $::eco_nets]"
+  puts "metal-only edit: nets that lose a pin [llength $::eco_ripped]: [lsort $::eco_ripped]"
   foreach line $::eco_log {
     puts "metal-only edit: $line"
   }

@@ -54,6 +54,7 @@ set changed $eco_nets
 end_trial -undo
 set eco_used {}
 set eco_nets {}
+set eco_ripped {}
 set eco_log {}
 trial_paths "base" $changed
 
