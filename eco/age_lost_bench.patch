@@ -261,6 +261,33 @@
      set_timeout(16'd30);
      check_drain_time(8'hFF, drain_low(30), drain_high(30), "DRAIN_TIMEOUT 30");
      set_timeout(16'd300);
+@@ -1664,7 +1664,7 @@
+       wait_cycles(4);
+     end
+     for (int c = 0; c < 8; c++)
+-      foreach (holder[c][i])
++      for (int i = 0; i < holder[c].size(); i++)
+         if (line_drain_cycle.exists({holder[c][i], 3'(c)}))
+           fail($sformatf("channel %0d: holder line %0d reached L2 before the flush", c, i));
+     run_flush();
+@@ -1732,7 +1732,7 @@
+       run_flush();
+       for (int c = 0; c < 8; c++) begin
+         seen.delete();
+-        foreach (line_order[c][i])
++        for (int i = 0; i < line_order[c].size(); i++)
+           if (line_order[c][i] != target[c])
+             seen.push_back(line_order[c][i]);
+         if (seen != holder[c])
+@@ -1764,7 +1764,7 @@
+       wait_beats_taken();
+       wait_cycles(timeout_value + 60);
+       for (int c = 0; c < 8; c++)
+-        foreach (aged[c][i]) begin
++        for (int i = 0; i < aged[c].size(); i++) begin
+           key = {aged[c][i], 3'(c)};
+           if (!line_drain_cycle.exists(key) || !line_first_cycle.exists(key)) begin
+             fail($sformatf("DRAIN_TIMEOUT %0d: channel %0d line %0d not at L2", timeout_value, c, i));
 @@ -1856,13 +1856,16 @@
      wait_transfer();
      apb_check_all();
@@ -581,7 +608,7 @@
 +    wait_cycles(60);
 +    for (int c = 0; c < 8; c++) begin
 +      total = 0;
-+      foreach (line_order[c][k])
++      for (int k = 0; k < line_order[c].size(); k++)
 +        if (line_order[c][k] == tag[c])
 +          total++;
 +      if (total != 2)
@@ -645,7 +672,7 @@
 +        fail($sformatf("pressure: line %0d left %0d lines held on channel 2, but %0d lines reached L2",
 +                       i, i + 1 - previous, total - previous));
 +    end
-+    foreach (line_order[2][k])
++    for (int k = 0; k < line_order[2].size(); k++)
 +      if (line_order[2][k] != held[k])
 +        fail($sformatf("pressure: line %0d to leave channel 2 is not the oldest open line", k));
 +    flush_start = cycle;
