@@ -238,3 +238,83 @@ help::
 	@echo "  grade-setup-paths         the five worst setup paths, each level and flat"
 	@echo "  check-grade-spares        spare groups, their distance to every cell, ties and chains, and the spare lists"
 	@echo "  check-grade               flat timing, SLVT, floorplans, clock, shift, reset, latency, pins and spares"
+
+# METAL-ONLY ECO CHECKS
+# Endpoint slack of the base against the ECO at each level, setup at SS
+# and hold at FF: endpoints that no changed net reaches keep their slack
+# within 2 ps, and every endpoint stays at 0 or above.
+METAL_ECO_CHECK_DIR = $(METAL_ECO_DIR)/checks
+METAL_ECO_SLACK_LIMIT_PS = 2.0
+
+# $(call metal_eco_endpoints,LEVEL,CORNER,LAYOUT,FOLDER,VIEWS)
+define metal_eco_endpoints
+	@$(call grade_env,$(1)) SLICE_VIEW_DIR=$(abspath $(5)) KIT_UPDATE=$(GRADE_KIT_UPDATE) CORNER=$(2) \
+		ENDPOINTS_DB=$(abspath $(4)/11_final.odb) \
+		CHANGED_NETS=$(abspath $(METAL_ECO_DIR)/$(1)/changed_nets.txt) \
+		ENDPOINTS_OUT=$(abspath $(METAL_ECO_CHECK_DIR)/endpoints/$(1)_$(2)_$(3).txt) \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) tests/metal_eco/endpoints.tcl \
+		> $(METAL_ECO_CHECK_DIR)/endpoints/$(1)_$(2)_$(3).log 2>&1 \
+		|| { tail -n 20 $(METAL_ECO_CHECK_DIR)/endpoints/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+.PHONY: check-metal-eco-endpoints
+check-metal-eco-endpoints:
+	@$(call grade_inputs,metal-only ECO endpoints,$(foreach level,$(LAYOUT_LEVELS),$(addprefix $(GRADE_DIR)/$(level)/,11_final.odb final.spef) \
+		$(addprefix $(METAL_ECO_DIR)/$(level)/,11_final.odb final.spef changed_nets.txt)) $(GRADE_SLICE_VIEWS) $(METAL_ECO_SLICE_VIEWS))
+	@mkdir -p $(METAL_ECO_CHECK_DIR)/endpoints
+	@failed=0; for level in $(LAYOUT_LEVELS); do for corner in SS FF; do \
+		$(MAKE) --no-print-directory metal-eco-endpoints-one LEVEL_NAME=$$level CORNER_NAME=$$corner || failed=1; done; done; \
+	exit $$failed
+
+.PHONY: metal-eco-endpoints-one
+metal-eco-endpoints-one:
+	$(call metal_eco_endpoints,$(LEVEL_NAME),$(CORNER_NAME),base,$(GRADE_DIR)/$(LEVEL_NAME),$(GRADE_SLICE_DIR)/views)
+	$(call metal_eco_endpoints,$(LEVEL_NAME),$(CORNER_NAME),eco,$(METAL_ECO_DIR)/$(LEVEL_NAME),$(METAL_ECO_SLICE_DIR)/views)
+	@echo "$(LEVEL_NAME) at $(CORNER_NAME):"
+	@python3 tests/metal_eco/compare.py $(METAL_ECO_CHECK_DIR)/endpoints/$(LEVEL_NAME)_$(CORNER_NAME)_base.txt \
+		$(METAL_ECO_CHECK_DIR)/endpoints/$(LEVEL_NAME)_$(CORNER_NAME)_eco.txt --limit $(METAL_ECO_SLACK_LIMIT_PS) \
+		--out $(METAL_ECO_CHECK_DIR)/endpoints/$(LEVEL_NAME)_$(CORNER_NAME)_changed.txt
+
+help::
+	@echo "  check-metal-eco-endpoints endpoint slack of each level's base against its metal-only ECO, SS setup and FF hold"
+
+# The grade's routed checks on the ECO's files, with the base's chain lists,
+# since the ECO leaves every chain as it is, and the RTL checks on release
+# 1.4's RTL. The spare check lists the spares that the ECO took.
+METAL_ECO_AS_GRADE = GRADE_TOP_DIR=$(METAL_ECO_TOP_DIR) GRADE_SLICE_DIR=$(METAL_ECO_SLICE_DIR) \
+	GRADE_CHECK_DIR=$(METAL_ECO_CHECK_DIR) GRADE_SLICE_LEF=$(METAL_ECO_SLICE_DIR)/views/ssc_slice.lef
+
+.PHONY: check-metal-eco-shift-idle check-metal-eco-spares check-metal-eco
+check-metal-eco-shift-idle:
+	@LEVEL=top MACRO_CHECK=idle OUT=$(METAL_ECO_CHECK_DIR)/shift_idle \
+		NETLIST=$(METAL_ECO_TOP_DIR)/final.v CHAINS=$(GRADE_TOP_DIR)/8_cts.chains \
+		SLICE_NETLIST=$(METAL_ECO_SLICE_DIR)/final.v SLICE_CHAINS=$(GRADE_SLICE_DIR)/8_cts.chains bash tests/scan/run.sh
+
+# $(call metal_eco_spares,LEVEL,MORE_LEFS)
+define metal_eco_spares
+	@$(call grade_inputs,spare cells,$(METAL_ECO_DIR)/$(1)/final.def $(GRADE_DIR)/$(1)/final.def $(GRADE_CELL_LEFS) $(2))
+	@echo "spare cells of $(1) after the metal-only ECO"
+	@python3 tests/spares/check.py $(METAL_ECO_DIR)/$(1)/final.def $(GRADE_KIT)/lef/asap7_tech_1x_201209.lef \
+		$(GRADE_CELL_LEFS) $(2) $(GRADE_SPARE_GROUPS_$(1)) --settings flow/settings/$(1)_$(GRADE).tcl \
+		--start $(GRADE_DIR)/$(1)/final.def --out $(METAL_ECO_CHECK_DIR)/spares/$(1).spares
+endef
+
+check-metal-eco-spares:
+	@mkdir -p $(METAL_ECO_CHECK_DIR)/spares
+	$(call metal_eco_spares,ssc_slice,)
+	$(call metal_eco_spares,ssc_top,$(METAL_ECO_SLICE_DIR)/views/ssc_slice.lef)
+
+check-metal-eco: metal-eco-rtl
+	@failed=0; \
+	for check in check-grade-flat check-grade-slvt check-grade-floorplan check-grade-floorplan-top grade-clock-report; do \
+		$(MAKE) --no-print-directory $$check $(METAL_ECO_AS_GRADE) || failed=1; done; \
+	for check in check-metal-eco-shift-idle check-metal-eco-spares check-metal-eco-endpoints; do \
+		$(MAKE) --no-print-directory $$check || failed=1; done; \
+	OUT=$(METAL_ECO_CHECK_DIR)/reset RTL_DIR=$(METAL_ECO_RTL_DIR) BENCH_DIR=$(METAL_ECO_BENCH_DIR) PERIOD_NS=$(GRADE_PERIOD_NS) \
+		bash tests/reset/run.sh || failed=1; \
+	OUT=$(METAL_ECO_CHECK_DIR)/latency RTL_DIR=$(METAL_ECO_RTL_DIR) PERIOD_NS=$(GRADE_PERIOD_NS) bash tests/latency/run.sh || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL metal-only ECO checks: see the lines above"; exit 1; fi; \
+	echo "PASS metal-only ECO checks: flat timing, SLVT, floorplans, clock, shift, spares, endpoints, reset and latency"
+
+help::
+	@echo "  check-metal-eco           the grade's routed checks on the ECO's files, endpoints, spares used, reset and latency"

@@ -6,11 +6,14 @@ SEEDS=${SEEDS:-"11 12 13"}
 OUT=${OUT:-build/tb/reset}
 RTL_DIR=${RTL_DIR:-rtl}
 PERIOD_NS=${PERIOD_NS:-0.943}
+# a release that changes the specification runs its own copies of the
+# benches and the reference model, at the same paths under BENCH_DIR
+BENCH_DIR=${BENCH_DIR:-.}
 mkdir -p "$OUT"
 
 top_rtl=$(python3 flow/rtl_files.py ssc_top "$RTL_DIR"/*.sv) || exit 1
 slice_rtl=$(python3 flow/rtl_files.py ssc_slice "$RTL_DIR"/*.sv) || exit 1
-models="model/ssc_ref_pkg.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv"
+models="$BENCH_DIR/model/ssc_ref_pkg.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv"
 
 # BENCH, DUT, TEST, RTL
 runs=(
@@ -28,7 +31,7 @@ for seed in $SEEDS; do
     log=$OUT/$test.$seed.log
     start=$(date +%s)
     tools/simulate.sh "$bench" "$seed" random:"$dut" \
-      $models $rtl "tb/$bench.sv" \
+      $models $rtl "$BENCH_DIR/tb/$bench.sv" \
       +test="$test" +seed="$seed" +period_ns="$PERIOD_NS" > "$log" 2>&1
     code=$?
     seconds=$(( $(date +%s) - start ))
