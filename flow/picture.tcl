@@ -104,8 +104,64 @@ switch $::env(PICTURE) {
     }
     puts "picture: shift ECO cells $count"
   }
+  spares {
+    # SPARE CELLS
+    # Spare groups thick in yellow over every other logic cell in dark
+    # magenta
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ni {CORE CORE_TIELOW CORE_TIEHIGH}} {
+        continue
+      }
+      if {[string match spare_* [$inst getName]]} {
+        gui::selection_add_inst [$inst getName]
+        gui::highlight_inst [$inst getName] 1
+        incr count
+      } else {
+        gui::highlight_inst [$inst getName] 6
+      }
+    }
+    puts "picture: spare cells $count"
+  }
+  metal_eco {
+    # METAL-ONLY ECO
+    # The changed nets thick in yellow, the spares that the ECO took in
+    # blue, the free spares in dark green
+    gui::set_display_controls "Nets/Signal" visible true
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] in {ROUTING CUT}} {
+        gui::set_display_controls "Layers/[$layer getName]" visible false
+      }
+    }
+    set source [open $::env(CHANGED_NETS)]
+    set changed [split [string trim [read $source]] \n]
+    close $source
+    foreach name $changed {
+      gui::selection_add_net $name
+    }
+    set used 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_* [$inst getName]]} {
+        continue
+      }
+      set taken 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $changed && ![string match spare_*_tie_net [$net getName]]} {
+          set taken 1
+        }
+      }
+      if {$taken} {
+        gui::highlight_inst [$inst getName] 7
+        incr used
+      } else {
+        gui::highlight_inst [$inst getName] 5
+      }
+    }
+    puts "picture: [llength $changed] changed nets, $used spares taken"
+  }
   default {
-    fail "PICTURE is routed, hold or shift_eco, not $::env(PICTURE)"
+    fail "PICTURE is routed, hold, shift_eco, spares or metal_eco, not $::env(PICTURE)"
   }
 }
 

@@ -40,9 +40,21 @@ $(PICTURE_DIR)/%_1200_routed.png: PICTURE_VIEWS = $(BUILD)/g1200/ssc_slice/views
 $(PICTURE_DIR)/%_1200_routed.png: $(BUILD)/g1200/%/final.def flow/picture.tcl
 	$(call picture,$*,routed)
 
+# The 1.20 GHz grade's base with its spare cells, and the metal-only ECO
+# of release 1.4 with its changed nets and spares
+$(PICTURE_DIR)/%_1200_spares.png: PICTURE_VIEWS = $(BUILD)/g1200/ssc_slice/views
+$(PICTURE_DIR)/%_1200_spares.png: $(BUILD)/g1200/%/final.def flow/picture.tcl
+	$(call picture,$*,spares)
+
+$(PICTURE_DIR)/%_1200_metal_eco.png: PICTURE_VIEWS = $(BUILD)/metal_eco/ssc_slice/views
+$(PICTURE_DIR)/%_1200_metal_eco.png: export CHANGED_NETS = $(abspath $(BUILD)/metal_eco/$*/changed_nets.txt)
+$(PICTURE_DIR)/%_1200_metal_eco.png: $(BUILD)/metal_eco/%/final.def flow/picture.tcl
+	$(call picture,$*,metal_eco)
+
 ROUTED_PICTURES := $(foreach level,ssc_slice ssc_top,$(PICTURE_DIR)/$(level)_routed.png \
 	$(PICTURE_DIR)/$(level)_hold_$(PICTURE_TAG).png $(PICTURE_DIR)/$(level)_1200_routed.png) \
-	$(PICTURE_DIR)/ssc_slice_shift_eco.png
+	$(PICTURE_DIR)/ssc_slice_shift_eco.png \
+	$(foreach level,ssc_slice ssc_top,$(PICTURE_DIR)/$(level)_1200_spares.png $(PICTURE_DIR)/$(level)_1200_metal_eco.png)
 
 .PHONY: routed-pictures
 routed-pictures: $(ROUTED_PICTURES)
