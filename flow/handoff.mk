@@ -11,6 +11,8 @@ HANDOFF_DB ?= 11_final
 HANDOFF_KIT ?=
 # The suffix of the constraints' file name for a set after the shift ECO
 HANDOFF_SDC_SUFFIX ?=
+# A folder of spare lists (LEVEL.spares) for a set whose base has spares
+HANDOFF_SPARES ?=
 HANDOFF_DIR = $(BUILD)/handoff/$(HANDOFF_SET)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 
@@ -28,7 +30,7 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_manifest.py flow/corners.tcl $(
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .def .lef _pins.csv \
 	$(foreach corner,$(LAYOUT_CORNERS),_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(if $(HANDOFF_SPARES),_spares.txt))
 
 # The top is timed on the slice's views of the same set
 HANDOFF_BLOCKS_ssc_top = $(addprefix $(HANDOFF_DIR)/ssc_slice/ssc_slice,.lef $(foreach corner,$(LAYOUT_CORNERS),_$(corner).lib))
@@ -54,6 +56,10 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/views.sig
 $(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_WORK)/$(1)/views.sig
 	@mkdir -p $$(@D)
 	@cp $(2)/final.def $$@
+# The spares left: instance, cell, location
+$(HANDOFF_DIR)/$(1)/$(1)_spares.txt: $(HANDOFF_WORK)/$(1)/views.sig $(HANDOFF_SPARES)/$(1).spares
+	@mkdir -p $$(@D)
+	@grep -v " used$$$$" $(HANDOFF_SPARES)/$(1).spares > $$@
 
 # Timing model and wires of one corner a session. The first corner's
 # session also writes the abstract and the pin order. Wires of a corner
@@ -121,12 +127,22 @@ check-handoff-shift-eco:
 # The 1.20 GHz grade's set, from its final databases, with its own
 # constraints. Its RTL keeps the staging macros idle in shift.
 HANDOFF_GRADE = HANDOFF_SET=1200 HANDOFF_SLICE_DIR=$(BUILD)/g1200/ssc_slice HANDOFF_TOP_DIR=$(BUILD)/g1200/ssc_top \
-	HANDOFF_DB=11_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_1200
+	HANDOFF_DB=11_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_1200 HANDOFF_SPARES=$(BUILD)/g1200/checks/spares
 .PHONY: handoff-1200 check-handoff-1200
 handoff-1200:
 	@$(MAKE) --no-print-directory handoff $(HANDOFF_GRADE)
 check-handoff-1200:
-	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_GRADE) HANDOFF_CHECK_ARGS=--shift-enable=pins
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_GRADE) HANDOFF_CHECK_ARGS="--shift-enable=pins --spares"
+
+# The set after release 1.4's metal-only ECO, with the spares it left
+HANDOFF_METAL_ECO = HANDOFF_SET=1200_metal_eco HANDOFF_SLICE_DIR=$(BUILD)/metal_eco/ssc_slice \
+	HANDOFF_TOP_DIR=$(BUILD)/metal_eco/ssc_top HANDOFF_DB=11_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_1200 \
+	HANDOFF_SPARES=$(BUILD)/metal_eco/checks/spares
+.PHONY: handoff-1200-metal-eco check-handoff-1200-metal-eco
+handoff-1200-metal-eco:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_METAL_ECO)
+check-handoff-1200-metal-eco:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_METAL_ECO) HANDOFF_CHECK_ARGS="--shift-enable=pins --spares"
 
 # Builds nothing: the check reads the set as it stands
 check-handoff:
@@ -139,4 +155,5 @@ help::
 	@echo "  check-handoff             every view of both levels present, consistent with the layout and read without error"
 	@echo "  handoff-eco, check-handoff-eco  the same for the set after the kit update ECO"
 	@echo "  handoff-shift-eco, check-handoff-shift-eco  the same for the set after the shift ECO"
-	@echo "  handoff-1200, check-handoff-1200  the same for the 1.20 GHz grade"
+	@echo "  handoff-1200, check-handoff-1200  the same for the 1.20 GHz grade, with its spare lists"
+	@echo "  handoff-1200-metal-eco, check-handoff-1200-metal-eco  the same after the metal-only ECO, with the spares left"

@@ -29,8 +29,10 @@ class CheckError(Exception):
     pass
 
 
-def expected_files(level):
+def expected_files(level, spares=False):
     names = [f"{level}.{kind}" for kind in ("gds", "v", "def", "lef")]
+    if spares:
+        names.append(f"{level}_spares.txt")
     names += [f"{level}_pins.csv", "MANIFEST.txt"]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.spef" for corner in SPEF_CORNERS]
@@ -525,11 +527,49 @@ def compare(left, right, left_name, right_name):
     return faults
 
 
-def check_level(set_folder, level, shift_enable="port"):
+# SPARE LIST
+# Every listed spare must stand in the DEF with its cell and location. An
+# ECO's set leaves out the spares that it took, a few of the DEF's, so at
+# least 95% of them must be listed.
+def check_spares(path, def_path):
+    text = open(def_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        raise CheckError(f"{def_path}: no units or components")
+    placed = {}
+    for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section.group(1)):
+        name, master, x, y = match.groups()
+        placed[name] = (master, int(x) / int(units.group(1)), int(y) / int(units.group(1)))
+    faults = []
+    listed = set()
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 5 or words[4] != "free":
+                raise CheckError(f"{path}:{number}: line not understood")
+            name, master, x, y = words[0], words[1], float(words[2]), float(words[3])
+            listed.add(name)
+            if name not in placed:
+                faults.append(f"{path}: {name} is not in the DEF")
+            elif placed[name][0] != master or abs(placed[name][1] - x) > 0.0005 or abs(placed[name][2] - y) > 0.0005:
+                faults.append(f"{path}: {name} is {placed[name]} in the DEF")
+    if not listed:
+        faults.append(f"{path}: lists no spare")
+    spares = {name for name in placed if re.fullmatch(r"spare_\d+_\w+", name)}
+    unlisted = spares - listed
+    if unlisted and len(unlisted) > len(spares) // 20:
+        faults.append(f"{path}: {len(unlisted)} of the DEF's {len(spares)} spares are not listed")
+    return faults
+
+
+def check_level(set_folder, level, shift_enable="port", spares=False):
     faults = []
     folder = os.path.join(set_folder, level)
     work = os.path.join(set_folder, "work", level)
-    names = expected_files(level)
+    names = expected_files(level, spares)
     if not os.path.isdir(folder):
         return [f"no folder {folder} (make handoff writes it)"]
     present = sorted(os.listdir(folder))
@@ -583,6 +623,8 @@ def check_level(set_folder, level, shift_enable="port"):
         faults += check_sdc(path(f"{level}_{mode}.sdc"), level, ports, instances, held)
 
     faults += check_sdc_reads(set_folder, work, level)
+    if spares:
+        faults += check_spares(path(f"{level}_spares.txt"), path(f"{level}.def"))
     faults += check_manifest(folder, names)
     faults += check_sessions(work)
     if not faults:
@@ -598,12 +640,13 @@ def main():
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--shift-enable", choices=["port", "pins"], default="port",
                         help="where shift holds the scan enable: on the port, or on the test pins (shift ECO)")
+    parser.add_argument("--spares", action="store_true", help="the set carries each level's list of free spares")
     arguments = parser.parse_args()
 
     failed = False
     for level in arguments.levels:
         try:
-            faults = check_level(arguments.set_folder, level, arguments.shift_enable)
+            faults = check_level(arguments.set_folder, level, arguments.shift_enable, arguments.spares)
         except (OSError, UnicodeDecodeError, CheckError) as error:
             faults = [str(error)]
         for fault in faults:
