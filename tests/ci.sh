@@ -82,21 +82,32 @@ grade_group() {
     --early build/g1200/ssc_slice/7_dplace.def --out "$OUT/signoff/ssc_slice_1200-early"
 }
 
+# Release 1.4: the metal-only ECO's lock, descriptions and patched benches
+# at both levels. Its layouts start from the signed-off base and stay out.
+metal_eco_group() {
+  step metal metal-eco-slice-function signoff_partial signoff/ssc_slice_1200_metal_eco.toml \
+    --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_slice_1200_metal_eco-function"
+  step metal metal-eco-top-function signoff_partial signoff/ssc_top_1200_metal_eco.toml \
+    --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_top_1200_metal_eco-function"
+}
+
 # The patched RTL, the updated kit and the grade's descriptions are shared
 # by the groups below, so they are written once before the groups start.
-step prepare shared-inputs make shift-eco-rtl kit-update grade-designs
+step prepare shared-inputs make shift-eco-rtl kit-update grade-designs metal-eco-rtl
 
 slice_function &
 top_function &
 layout_group &
 shift_eco_group &
 grade_group &
+metal_eco_group &
 wait
 
-cat "$OUT"/prepare.result "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result "$OUT"/grade.result 2>/dev/null
+cat "$OUT"/prepare.result "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result "$OUT"/grade.result \
+  "$OUT"/metal.result 2>/dev/null
 passed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^PASS")
 failed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^FAIL")
-expected=18
+expected=20
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps did not run, after a failed step before them"
