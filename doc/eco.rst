@@ -176,3 +176,90 @@ update configurations do. Their frozen tables start from the kit update
 ECO's final DEFs. The slice keeps its ports, pins, pin order, outline,
 placement and clock tree, and the top keeps its ports, netlist, logic,
 clock tree, placement, pins, pin order and outline.
+
+Metal-only ECO (release 1.4)
+----------------------------
+
+Release 1.4 makes two items of the specification (a ``DRAIN_TIMEOUT`` of
+0 turns draining by age off, and ERR_STATUS gains LOST) on the spare cells
+of the 1.20 GHz grade's base, so that only the masks of M1 to M4 and V1 to
+V3 change. The RTL change is ``eco/age_lost.patch``, applied after the
+shift ECO's patch to a copy. The layout change is a scripted stage at each
+level on the signed-off base (``flow/metal_eco.tcl``), with its edit in
+``flow/metal_eco/LEVEL.tcl``. The spare cells are described in the Spare
+cells note.
+
+Edit
+~~~~
+
+An edit moves pins between nets and adds nets, and takes only spare
+cells. Every net it names is checked against the base's netlist before
+the first move (its driver, or the function of its cone), so the edit
+stops on a base that differs from the one it was written for.
+
+========== ===================================================================
+Level      Edit
+========== ===================================================================
+slice      Two spares of the group beside ``u_age.head_aged`` (3.8 um away).
+           Each of the two OAI22s that select between the age compare and
+           the timeout's zero test takes "slot valid and timeout != 0" on its
+           valid input (a NOR2 and a NOR3 on the valid flops' inverted
+           outputs and the zero test), and its zero-test input goes to the
+           tie net.
+top        Eleven spares of the group beside the APB slave whose flip-flop is
+           on ``pclk``, and a NOR3 of the next group. The flip-flop holds
+           LOST. The gates form the kept and set terms of LOST with its
+           reset, move every reader of the old clear_info net to one that
+           also waits for LOST, add LOST to the interrupt's OR and put it on
+           bit 2 of the read data in a read of ERR_STATUS.
+========== ===================================================================
+
+Synthesis shares one age compare behind the stamp select, so the
+compare's output lies on the slice's longest path into ``head_aged``. The
+trial on the base (``make metal-eco-trial``, wires estimated from
+placement) gave ``head_aged`` +85.0 ps before any edit, +41.4 ps with an
+AND at the register's input and +46.1 ps with the compare gated, against
++85.1 ps with the valid side gated, which is the edit taken. The function
+is the patch's, since a line that is not valid was never aged by the
+compare.
+
+At the top, the first edit added pins to four nets whose wiring runs on
+M5 to M7 (the read decode, the APB reset, an address bit and the spare
+flip-flop's output), and a branch to one of them came down from M5 on a
+new V4 via. The edit now forms the read anew from the three terms of that
+net's OR3 and takes the reset from a net below M5. Only the spare
+flip-flop's own output, which the scan chain routes on M5, keeps wiring
+above M4.
+
+Route
+~~~~~
+
+The stage locks every cell, because the router's session removes fill
+where it sees a need for room (at the top it removed 101,862 fill cells
+in the first run), and holds every net that the edit does not change.
+New nets, nets that lost a pin and nets whose wiring stays on M4 and
+below lose their wiring and are routed anew on M2 to M4. A net that only
+gained pins and runs above M4 keeps its wiring and gets branches to its
+new pins. The stage fails if a cell was added, removed, moved or resized,
+or if the route leaves a violation, and writes the changed nets beside
+the views.
+
+Checks
+~~~~~~
+
+``signoff/ssc_slice_1200_metal_eco.toml`` and
+``signoff/ssc_top_1200_metal_eco.toml`` include the locked 1.20 GHz
+limits. Their frozen tables start from the base's final DEF, keep the
+ports, base layers (every cell in its place, fill included), pins, pin
+order and outline, and the slice's clock tree, and hold V4 and M5 and
+above. Their equivalence is to release 1.4's RTL synthesized as the base
+was, and their benches are release 1.4's.
+
+``make check-metal-eco`` runs the grade's routed checks on the ECO's files
+(flat timing, SLVT, floorplans, clock, the shift of all 36 chains with the
+base's chain lists), the list of spares taken, the RTL checks on release
+1.4's RTL, and ``check-metal-eco-endpoints``. That check times each level
+at SS for setup and FF for hold, base and ECO, on their own extracted
+wires. Every endpoint that no changed net reaches must keep its slack
+within 2 ps, and every endpoint must keep 0 or more. The endpoints that
+the edit reaches are listed with both slacks.
