@@ -144,10 +144,14 @@ $(METAL_ECO_SLICE_DIR)/views/ssc_slice.lef: $(METAL_ECO_SLICE_DIR)/views/ssc_sli
 $(METAL_ECO_DIR)/trial/%.txt: $(GRADE_DIR)/%/11_final.odb flow/metal_eco/%.tcl flow/metal_eco_trial.tcl flow/metal_eco_lib.tcl \
 		$(GRADE_FLOW)/ready
 	@mkdir -p $(@D)
-	@TRIAL_REPORT=$(abspath $@) $(call metal_eco_env,$*,$*) SLICE_VIEW_DIR=$(abspath $(GRADE_SLICE_DIR)/views) \
-		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/metal_eco_trial.tcl > $(@D)/$*.log 2>&1 \
-		|| { tail -n 20 $(@D)/$*.log; exit 1; }
-	@grep -h "^metal-only edit: \(spares\|nets\)" $(@D)/$*.log
+	@rm -f $(@D)/$*.nets
+	@for pass in nets paths; do \
+		TRIAL_REPORT=$(abspath $@) TRIAL_NETS=$(abspath $(@D)/$*.nets) $(call metal_eco_env,$*,$*) \
+		SLICE_VIEW_DIR=$(abspath $(GRADE_SLICE_DIR)/views) \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/metal_eco_trial.tcl > $(@D)/$*_$$pass.log 2>&1 \
+		|| { tail -n 20 $(@D)/$*_$$pass.log; exit 1; }; done
+	@test -s $@
+	@grep -h "^metal-only edit: \(spares\|nets\)" $(@D)/$*_paths.log
 
 METAL_ECO_FINAL := $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(METAL_ECO_DIR)/$(level)/,final.def final.v final.gds 1_synth.v))
 

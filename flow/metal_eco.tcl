@@ -31,7 +31,13 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
-follow_edits
+set hook $::env(TOOL_HOOKS)/hooks/metal_eco_route.tcl
+if {[file exists $hook]} {
+  source $hook
+  metal_eco_route_open
+} else {
+  global_route -start_incremental
+}
 source $::env(FLOW_DIR)/metal_eco_lib.tcl
 source $::env(PROJECT_DIR)/flow/metal_eco/$::env(ECO_EDITS).tcl
 eco_report
@@ -71,17 +77,22 @@ foreach name $eco_nets {
     }
   }
 }
-set_net_routing -layers $metal_eco_layers [get_nets [lmap name $eco_nets {expr {$name in $kept ? [continue] : $name}}]]
-set result [follow_edits -detailed -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"]
-puts "report: route of the changed nets: $result"
+set routed [lmap name $eco_nets {expr {$name in $kept ? [continue] : $name}}]
+if {[info commands metal_eco_route] ne ""} {
+  set violations [metal_eco_route $routed $metal_eco_layers $platform_dir/rcx_patterns.rules]
+} else {
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex [split $metal_eco_layers -] 0]
+  set violations [drt::detailed_route_num_drvs]
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-if {[dict get $result violations] > 0} {
-  fail "metal-only ECO: the route left [dict get $result violations] violations"
+if {$violations > 0} {
+  fail "metal-only ECO: the route left $violations violations"
 }
 
 # Not a cell may have been added, removed, moved or resized.

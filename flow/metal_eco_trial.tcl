@@ -25,7 +25,7 @@ proc trial_paths {title nets} {
   puts $report "== $title"
   foreach corner {SS FF} {
     puts $report [format "%s worst setup %.1f ps, worst hold %.1f ps" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+      [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
   }
   foreach name $nets {
     set net [[ord::get_db_block] findNet $name]
@@ -43,19 +43,25 @@ proc trial_paths {title nets} {
   puts $report [string trim $text]
 }
 
+# The nets that the edit changes come from a first session of the same
+# edit (TRIAL_NETS), so that this one times the base through them, then
+# makes the edit and times it again. Without that file, the session only
+# makes the edit and writes its nets there.
 source $::env(FLOW_DIR)/metal_eco_lib.tcl
 set edits $::env(PROJECT_DIR)/flow/metal_eco/$::env(ECO_EDITS).tcl
-
-# The edit is made once as a trial and taken back, so that the base can be
-# timed through the nets that it changes.
-begin_trial
-source $edits
-set changed $eco_nets
-end_trial -undo
-set eco_used {}
-set eco_nets {}
-set eco_ripped {}
-set eco_log {}
+if {![file exists $::env(TRIAL_NETS)]} {
+  source $edits
+  set sink [open $::env(TRIAL_NETS).new w]
+  puts $sink [join $eco_nets \n]
+  close $sink
+  file rename -force $::env(TRIAL_NETS).new $::env(TRIAL_NETS)
+  close $report
+  file delete $::env(TRIAL_REPORT)
+  exit
+}
+set source [open $::env(TRIAL_NETS)]
+set changed [split [string trim [read $source]] \n]
+close $source
 trial_paths "base" $changed
 
 source $edits

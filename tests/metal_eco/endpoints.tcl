@@ -6,15 +6,20 @@ if {[info exists ::env(KIT_UPDATE)]} {
 }
 
 # ONE LAYOUT, ONE CORNER
-# Setup at SS and hold at FF, in func, each layout extracted here in full.
-# The flow's own extraction prices most nets quickly, and which ones it
-# prices exactly differs from layout to layout, which moved untouched
-# scan paths by up to 24 ps.
+# Setup at SS and hold at FF, in func, each layout extracted here, in full
+# where the tool's hook asks for it, so that both are extracted alike.
 set corner $::env(CORNER)
 read_physical
 read_timing $corner
 read_db $::env(ENDPOINTS_DB)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -exact -for_timing
+set extraction_args {}
+set hook $::env(TOOL_HOOKS)/hooks/exact_extraction.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_args
+write_spef $::env(ENDPOINTS_OUT).spef
+read_spef $::env(ENDPOINTS_OUT).spef
 set ssc_mode func
 read_built_constraints
 
