@@ -211,6 +211,44 @@ the floorplan, so it has no RTL change and needed no further review.
             so the worst case at 833 ps is flat (-14 ps).
 == ======== ============================================= ============================================= =====================================
 
+Review of the spare cells and the metal-only ECO (release 1.4)
+--------------------------------------------------------------
+
+The plan for release 1.4 was read by one reviewer, with the requirements,
+the plan and the released design.
+
+== ======== ============================================= ============================================= =====================================
+#  Severity Failing case                                  Fix                                           Covered by
+== ======== ============================================= ============================================= =====================================
+1  high     Serving both specifications from the locked   The locked benches stay as they are for every The lock, design and bench checks on
+            benches by a define changes their files, so   earlier configuration. Release 1.4's benches  every configuration, in CI for the
+            every lock check fails. Left as they are,     and reference model are a patch to copies     metal-only ECO's two; r30
+            they fail the change: the slice bench waits   (``eco/age_lost_bench.patch``), named only in
+            60 cycles at a timeout of 0, the top bench    release 1.4's design descriptions, written
+            clears errors with 0x3.                       from the specification change apart from the
+                                                          RTL patch.
+2  medium   Item A sits on the slice's worst paths. A     Leave the select path alone and time the edit ``make metal-eco-trial`` and the
+            spare AND on ``head_aged``'s input costs 15   on the base before the ECO script is written. slice ECO's sign-off (r30). The trial
+            to 30 ps and would miss a target of 5 ps      The target is non-negative slack everywhere,  gave +41.4 ps for the AND, so the
+            from the base.                                paths through no changed net within 2 ps of   edit gates the valid side (+85.1 ps)
+                                                          the base, and the changed paths listed.
+3  medium   LOST set only by status-only events misses    LOST is set by every taken event that is not  Release 1.4's ``registers`` run: two
+            the second of two errors 2,000 cycles apart,  recorded. The Interface note tells a handler  errors 2,000 cycles apart, 0x3 and
+            and a handler that writes 0x3 leaves LOST     to write back what it read; ERR_INFO is freed 0x7
+            and the interrupt set.                        when a write leaves ERR_STATUS at zero.
+4  medium   With a timeout of 0, lines outlive the age's  The Specification (Age from release 1.4)      Release 1.4's ``timeout_off`` run:
+            16-bit wrap as a normal case. After 70,000    gives the bound: the head drains within N     70,000 idle cycles at 0, then 8,000
+            idle cycles and a change to 8,000 the head    cycles of the change, each later line within
+            reads an age of 4,464, so a check that old    N cycles of becoming the head.
+            lines drain at once fails.
+5  medium   The ECO route of release 1.2 routes up to the The changed nets are routed on M2 to M4 in a  The slice's first edit under the
+            level's top layer and places fill again, and  session of their own with every other net     frozen check (r30); both ECO
+            the router moves neighbours and trunks.       held, and fill is locked. V4 is held with M5  configurations' frozen check
+            Item B lies under the trunk on M6 and M7, so  and above.
+            the held layers and the base layers would
+            fail. The held list also missed V4.
+== ======== ============================================= ============================================= =====================================
+
 Review of the metal-only ECO's RTL (release 1.4)
 ------------------------------------------------
 
@@ -225,7 +263,7 @@ Timing is at SS with wires estimated from placement, as in the ECO's trial.
 1  medium   In the grade's slice netlist ``head_removed`` Gate the valid side of the select instead.    Trial timing of the slice edit on the
             picks the stamp ahead of one shared age       Each OAI22 that chooses between the compare   grade's base; equivalence of the
             compare, so the compare's output lies on the  and the zero test takes valid AND timeout !=  edited slice with the patched RTL
-            worst path into ``head_aged``, from           0 on its valid input (a NOR2 and a NOR3 of    (not yet built)
+            worst path into ``head_aged``, from           0 on its valid input (a NOR2 and a NOR3 of    (r30)
             ``u_merge.stage5_line`` through the take, the the group beside ``head_aged``, on the valid
             stamp select and the subtractor (+85.0 ps).   flops' inverted outputs and the zero test),
             Gating that compare, as the patch's comment   and its zero-test input goes to the tie net.

@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the base of the 1.20 GHz grade and then
+makes a two-item change of the specification on them as a metal-only ECO
+at both levels, so that a late fix needs only the masks of M1 to M4 and
+V1 to V3. The base replaces release 1.3's layout of the grade at the head
+and keeps its configuration names, locked limits and benches. Release
+1.3's spare-free layout is built from its tag. The 943 ps grade and its
+two ECOs do not change.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+- ``DRAIN_TIMEOUT`` of 0 turns draining by age off. A partial line then
+  leaves only when it is full, when fewer than 16 lines are free, or on a
+  flush. A value of 1 takes a line one cycle later than 0 did before.
+- ERR_STATUS bit 2 is LOST, sticky and cleared by writing 1. It is set by
+  every error event that is taken but not recorded in ERR_INFO, and it
+  holds ``apb_irq``. ERR_INFO is freed only when a write leaves ERR_STATUS
+  at zero, LOST included. A handler written for release 1.3 that clears
+  with a fixed 0x3 now leaves LOST and the interrupt set: it must write
+  back the value that it read.
+
+What changed
+~~~~~~~~~~~~
+
+- The Spare cells note and ``flow/spares.tcl``: 28 groups of 14 cells in
+  the slice and 38 at the top (18 of them without a flip-flop), placed
+  after global placement by a rule on the floorplan, checked by
+  ``make check-grade-spares``.
+- The slice's area comes back by repairing setup with faster thresholds
+  first and by leaving the x5.33 to x8 clock gates out. The top's ports
+  get their buffers back after repair on the global route.
+- ``eco/age_lost.patch`` (RTL), ``eco/age_lost_bench.patch`` (benches and
+  reference model, with the new runs ``timeout_off`` and the LOST cases of
+  ``registers``), the pipeline model's run with the timeout off, and a
+  review of the RTL patch (Design review, release 1.4).
+- The metal-only ECO stage ``flow/metal_eco.tcl`` with each level's edit
+  in ``flow/metal_eco/``, the trial ``make metal-eco-trial``, the checks
+  ``make check-metal-eco``, and the configurations
+  ``ssc_slice_1200_metal_eco`` and ``ssc_top_1200_metal_eco``.
+- Hand-off sets ``1200`` (with the spare lists) and ``1200_metal_eco``
+  (with the spares left), and pictures of both.
+
+Figures
+~~~~~~~
+
+Sign-off figures, setup at SS and hold at FF, from r27 (release 1.3),
+r29 (the spare base) and r30 (the ECO). Flat, insertion, skew and SLVT
+are the project's own checks.
+
+============================ ============== ============== ============== ===========
+Figure                       1.3            Spare base     Metal ECO      Target
+============================ ============== ============== ============== ===========
+Setup, slice                 +84.2 ps       +70.9 ps       +70.8 ps       at least 0
+Setup, top                   +19.7 ps       +16.7 ps       TOPSETUP       at least 0
+Setup, flat                  +14.4 ps       +0.9 ps        +0.9 ps        at least 0
+Hold, slice / top / flat     +9.7 / +5.0 /  +8.1 / +8.4 /  +8.1 / TOPHOLD at least 0
+                             +8.1 ps        +8.5 ps        / +8.5 ps
+Insertion, skew (flat)       489.1, 49.7 ps 467.6, 61.7 ps INSSKEW        600, 100 ps
+Power, slice                 48.37 mW       47.53 mW       47.35 mW       --
+Power, top and slices        417.76 mW      411.10 mW      TOPPOWER       --
+Slice utilization            53.92%         53.61%         53.61%         52 to 54%
+IR drop, slice / top         0.49 / 1.98%   0.49 / 1.94%   0.48 / TOPIR   0.8 / 2.2%
+SLVT, slice / top / design   4.79 / 16.73 / 5.46 / 18.67 / as the base    28%
+                             6.18%          7.05%
+Standard cells, slice        26,682         26,789 (392    26,789         --
+                                            spares)
+Standard cells, top          28,122         29,263 (514    29,263         --
+                                            spares)
+Spares used, slice / top     --             --             2 / 12         --
+Nets routed again            --             --             8 / 29         --
+============================ ============== ============== ============== ===========
+
+What is open
+~~~~~~~~~~~~
+
+- Paths through no changed net were to keep their slack within 2 ps.
+  At the slice every such endpoint does (largest move 1.1 ps). At the
+  top, two scan hops move by 2.1 and 2.5 ps at SS, and the func budgets
+  of ``scan_out[32]`` and ``scan_out[33]`` move by +23.7 and -23.5 ps: their
+  data paths are unchanged, but the register that sets the ports'
+  reference arrival is another one after the ECO, with a different
+  common clock path. Every slack stays positive.
+- Flat setup is +0.9 ps on the element ports' paths into the dispatch
+  registers, against +14.4 ps in release 1.3, while the top alone reads
+  +16.7 ps.
+- The port bands' 18 spare groups have no flip-flop, and the top has 514
+  spares (1.79%), over the 420 planned, for the bands' coverage.
+- The method was proved on the slice's first edit under the frozen
+  check; the top has no separate one-spare dry run.
+- The release run of ``make signoff`` for release 1.4 has not been made.
+
 Release 1.3
 -----------
 

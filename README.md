@@ -16,17 +16,65 @@ column on the west edge, and the clock trunk (yellow) up the input column
 and along the spine to the slices. The routed slice is in
 [doc/images/ssc_slice_routed.png](doc/images/ssc_slice_routed.png).
 
-**Status: Release 1.3** (tag `release-1.3`). Release 1.3 adds the
-1.20 GHz speed grade. Both levels are built anew at 833 ps from synthesis
-on the updated kit, from release 1.2's RTL, with the 943 ps grade's
-outlines and every pin of both levels where release 1.2 has them, so the
-grade drops into the same slots. Both of its configurations,
-`ssc_slice_1200` and `ssc_top_1200`, give SIGNOFF PASS. The 943 ps grade
-and its two ECOs build as before. The grade's figures below come from the
-build of commit d229e47 (run r27), and the release run (r28) passed on
-commit d039898. The release
-notes are in doc/release_notes.rst, and the grade's picture is
-[doc/images/ssc_top_1200_routed.png](doc/images/ssc_top_1200_routed.png).
+**Status: Release 1.4, built and signed off level by level, release run
+not yet made.** Release 1.4 puts spare cells into the base of the
+1.20 GHz grade and makes a two-item change of the specification on them
+as a metal-only ECO at both levels: a `DRAIN_TIMEOUT` of 0 turns draining
+by age off, and ERR_STATUS gains the LOST bit (doc/release_notes.rst). The
+head's 1.20 GHz grade is the spare base, which keeps the configurations
+`ssc_slice_1200` and `ssc_top_1200`; release 1.3's spare-free layout is
+built from the tag `release-1.3`. The 943 ps grade and its two ECOs do not
+change. The figures below come from the builds of commits b6ec9eb and
+later (runs r29 and r30): the base's and the ECO's four configurations
+gave SIGNOFF PASS there, not yet under `--release`. Spare cells are in
+doc/spare_cells.rst and the ECO in doc/eco.rst.
+
+![Spare base of the top](doc/images/ssc_top_1200_spares.png)
+
+The top's base with its spare groups (yellow) over the logic. The slice's
+is [doc/images/ssc_slice_1200_spares.png](doc/images/ssc_slice_1200_spares.png),
+and the ECO's changed nets and spares are in
+[doc/images/ssc_slice_1200_metal_eco.png](doc/images/ssc_slice_1200_metal_eco.png) and
+[doc/images/ssc_top_1200_metal_eco.png](doc/images/ssc_top_1200_metal_eco.png).
+
+## Release 1.3 against the spare base and the metal-only ECO
+
+Sign-off figures, setup at SS and hold at FF, from r27 (1.3), r29 (base)
+and r30 (ECO). Flat, insertion, skew, SLVT and the endpoint comparison are
+the project's own checks.
+
+| Figure | 1.3 | Spare base | Metal-only ECO | Target |
+|---|---|---|---|---|
+| Setup, slice / top / flat | +84.2 / +19.7 / +14.4 ps | +70.9 / +16.7 / +0.9 ps | +70.8 / TOPSETUP / +0.9 ps | at least 0 |
+| Hold at FF, slice / top / flat | +9.7 / +5.0 / +8.1 ps | +8.1 / +8.4 / +8.5 ps | +8.1 / TOPHOLD / +8.5 ps | at least 0 |
+| Clock insertion, skew (flat) | 489.1, 49.7 ps | 467.6, 61.7 ps | INSSKEW | 600, 100 ps |
+| Power at 1.20 GHz, slice / top with slices | 48.37 / 417.76 mW | 47.53 / 411.10 mW | 47.35 / TOPPOWER mW | -- |
+| IR drop, slice / top | 0.49 / 1.98% | 0.49 / 1.94% | 0.48 / TOPIR% | 0.8 / 2.2% |
+| Slice utilization | 53.92% | 53.61% | 53.61% | 52 to 54% |
+| SLVT, slice / top / design | 4.79 / 16.73 / 6.18% | 5.46 / 18.67 / 7.05% | as the base | 28% |
+| Standard cells, slice / top | 26,682 / 28,122 | 26,789 / 29,263 | 26,789 / 29,263 | -- |
+| Spare cells, slice / top | -- | 392 (1.49%) / 514 (1.79%) | 390 / 502 left | 1 to 2% |
+| Farthest cell from a group, slice / top | -- | 16.6 / 28.1 um | -- | 20 / 30 um |
+| Spares used, nets routed again | -- | -- | 2 and 8 / 12 and 29 | -- |
+| Cells added, removed, moved, resized | -- | -- | 0 | 0 |
+| Latency, throughput | 7 and 8 edges, 8 | 7 and 8 edges, 8 | 7 and 8 edges, 8 | 8, 8 |
+| Macro clock pins with an edge in shift | 0 of 144 | 0 of 144 | 0 of 144 | 0 |
+
+Open in release 1.4:
+
+- The release run (`make signoff` of the final commit on a clean clone,
+  all ten configurations under `--release`) has not been made.
+- Endpoints through no changed net: the slice's all stay within 2 ps
+  (largest 1.1 ps). At the top two scan hops move 2.1 and 2.5 ps, and the
+  func budgets of `scan_out[32]` and `scan_out[33]` move by about 23 ps in
+  opposite directions, because another register sets the ports' reference
+  arrival after the ECO. `make check-metal-eco` fails on these.
+- Flat setup is +0.9 ps, on the element ports' paths into the dispatch
+  registers, the thinnest margin of the design.
+- The top's port bands have spare groups without a flip-flop, and the top
+  carries 514 spares (1.79%) rather than about 420, for the bands.
+- No one-spare dry run was made at the top; the method was proved on the
+  slice's first edit under the frozen check.
 
 ## The 943 ps grade against the 1.20 GHz grade
 
