@@ -303,3 +303,21 @@ which ``make check-grade-pins-top`` and ``check-grade-pins-slice`` check
 on the DEFs. The netlists, DEFs, GDS, SPEF and timing models are the
 grade's own, since both levels were built anew from synthesis. An
 integrator takes the grade into a 943 ps slot by replacing the whole set.
+
+From release 1.4 the set ``1200`` is the spare base. Each level also
+carries ``LEVEL_spares.txt``, the list of its spare cells (instance,
+cell, location in um, state), written by ``make check-grade-spares``. The
+check (``--spares``) holds every listed spare to the DEF, with its cell
+and place.
+
+Set after the metal-only ECO
+----------------------------
+
+The set ``1200_metal_eco`` is written by ``make handoff-1200-metal-eco``
+from the ECO's final databases (``build/metal_eco``) and checked by
+``make check-handoff-1200-metal-eco``. It has the files, ports, pin order
+and outline of the set ``1200``. Its netlists, DEFs, GDS, SPEF and timing
+models are the ECO's, and its spare lists hold the spares that the ECO
+left: 390 in the slice and 501 at the top (the slice's ECO took 2, the
+top's 12 gates and one flip-flop). The ECO changed only M1 to M4 and V1
+to V3, so an integrator who has the base's masks needs those eight.

@@ -53,7 +53,7 @@ the project's own checks.
 | Slice utilization | 53.92% | 53.61% | 53.61% | 52 to 54% |
 | SLVT, slice / top / design | 4.79 / 16.73 / 6.18% | 5.46 / 18.67 / 7.05% | as the base | 28% |
 | Standard cells, slice / top | 26,682 / 28,122 | 26,789 / 29,263 | 26,789 / 29,263 | -- |
-| Spare cells, slice / top | -- | 392 (1.49%) / 514 (1.79%) | 390 / 502 left | 1 to 2% |
+| Spare cells, slice / top | -- | 392 (1.49%) / 514 (1.79%) | 390 / 501 left | 1 to 2% |
 | Farthest cell from a group, slice / top | -- | 16.6 / 28.1 um | -- | 20 / 30 um |
 | Spares used, nets routed again | -- | -- | 2 and 8 / 12 and 29 | -- |
 | Cells added, removed, moved, resized | -- | -- | 0 | 0 |
