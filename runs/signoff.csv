@@ -26,6 +26,20 @@ ssc_slice_1200,synth_cells,23871
 ssc_slice_1200,timed_endpoints,27556
 ssc_slice_1200,utilization_spec_pct,53.9219
 ssc_slice_1200,wire_length_um,177734
+ssc_slice_1200_metal_eco,bench_elements_per_cycle,1
+ssc_slice_1200_metal_eco,cell_area_um2,4283.22
+ssc_slice_1200_metal_eco,core_area_um2,8350.43
+ssc_slice_1200_metal_eco,die_area_um2,12397.8
+ssc_slice_1200_metal_eco,excepted_endpoints,0
+ssc_slice_1200_metal_eco,exceptions,3
+ssc_slice_1200_metal_eco,hold_slack_ns,0.008145
+ssc_slice_1200_metal_eco,period_ns,0.833
+ssc_slice_1200_metal_eco,power_mw,47.3458
+ssc_slice_1200_metal_eco,setup_slack_ns,0.070847
+ssc_slice_1200_metal_eco,synth_cells,23925
+ssc_slice_1200_metal_eco,timed_endpoints,27612
+ssc_slice_1200_metal_eco,utilization_spec_pct,53.6065
+ssc_slice_1200_metal_eco,wire_length_um,176030
 ssc_slice_eco,bench_elements_per_cycle,1
 ssc_slice_eco,cell_area_um2,4190.47
 ssc_slice_eco,core_area_um2,8350.43
@@ -82,6 +96,20 @@ ssc_top_1200,setup_slack_ns,0.019718
 ssc_top_1200,synth_cells,15263
 ssc_top_1200,timed_endpoints,28666
 ssc_top_1200,wire_length_um,557512
+ssc_top_1200_metal_eco,bench_elements_per_cycle,8
+ssc_top_1200_metal_eco,cell_area_um2,4439.45
+ssc_top_1200_metal_eco,core_area_um2,139195
+ssc_top_1200_metal_eco,die_area_um2,140907
+ssc_top_1200_metal_eco,excepted_endpoints,328
+ssc_top_1200_metal_eco,exceptions,9
+ssc_top_1200_metal_eco,hold_slack_ns,0.008353
+ssc_top_1200_metal_eco,max_delays_ns,0.833
+ssc_top_1200_metal_eco,period_ns,0.833
+ssc_top_1200_metal_eco,power_mw,409.65
+ssc_top_1200_metal_eco,setup_slack_ns,0.017691
+ssc_top_1200_metal_eco,synth_cells,15323
+ssc_top_1200_metal_eco,timed_endpoints,28708
+ssc_top_1200_metal_eco,wire_length_um,563129
 ssc_top_eco,bench_elements_per_cycle,8
 ssc_top_eco,cell_area_um2,4108.28
 ssc_top_eco,core_area_um2,139195
