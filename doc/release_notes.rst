@@ -57,22 +57,22 @@ are the project's own checks.
 Figure                       1.3            Spare base     Metal ECO      Target
 ============================ ============== ============== ============== ===========
 Setup, slice                 +84.2 ps       +70.9 ps       +70.8 ps       at least 0
-Setup, top                   +19.7 ps       +16.7 ps       TOPSETUP       at least 0
+Setup, top                   +19.7 ps       +16.7 ps       +17.7 ps       at least 0
 Setup, flat                  +14.4 ps       +0.9 ps        +0.9 ps        at least 0
-Hold, slice / top / flat     +9.7 / +5.0 /  +8.1 / +8.4 /  +8.1 / TOPHOLD at least 0
-                             +8.1 ps        +8.5 ps        / +8.5 ps
-Insertion, skew (flat)       489.1, 49.7 ps 467.6, 61.7 ps INSSKEW        600, 100 ps
+Hold, slice / top / flat     +9.7 / +5.0 /  +8.1 / +8.4 /  +8.1 / +8.4 /  at least 0
+                             +8.1 ps        +8.5 ps        +8.5 ps
+Insertion, skew (flat)       489.1, 49.7 ps 467.6, 61.7 ps 467.6, 61.7 ps 600, 100 ps
 Power, slice                 48.37 mW       47.53 mW       47.35 mW       --
-Power, top and slices        417.76 mW      411.10 mW      TOPPOWER       --
+Power, top and slices        417.76 mW      411.10 mW      409.65 mW      --
 Slice utilization            53.92%         53.61%         53.61%         52 to 54%
-IR drop, slice / top         0.49 / 1.98%   0.49 / 1.94%   0.48 / TOPIR   0.8 / 2.2%
+IR drop, slice / top         0.49 / 1.98%   0.49 / 1.94%   0.48 / 1.94%   0.8 / 2.2%
 SLVT, slice / top / design   4.79 / 16.73 / 5.46 / 18.67 / as the base    28%
                              6.18%          7.05%
 Standard cells, slice        26,682         26,789 (392    26,789         --
                                             spares)
 Standard cells, top          28,122         29,263 (514    29,263         --
                                             spares)
-Spares used, slice / top     --             --             2 / 12         --
+Spares used, slice / top     --             --             2 / 13         --
 Nets routed again            --             --             8 / 29         --
 ============================ ============== ============== ============== ===========
 

@@ -45,17 +45,17 @@ the project's own checks.
 
 | Figure | 1.3 | Spare base | Metal-only ECO | Target |
 |---|---|---|---|---|
-| Setup, slice / top / flat | +84.2 / +19.7 / +14.4 ps | +70.9 / +16.7 / +0.9 ps | +70.8 / TOPSETUP / +0.9 ps | at least 0 |
-| Hold at FF, slice / top / flat | +9.7 / +5.0 / +8.1 ps | +8.1 / +8.4 / +8.5 ps | +8.1 / TOPHOLD / +8.5 ps | at least 0 |
-| Clock insertion, skew (flat) | 489.1, 49.7 ps | 467.6, 61.7 ps | INSSKEW | 600, 100 ps |
-| Power at 1.20 GHz, slice / top with slices | 48.37 / 417.76 mW | 47.53 / 411.10 mW | 47.35 / TOPPOWER mW | -- |
-| IR drop, slice / top | 0.49 / 1.98% | 0.49 / 1.94% | 0.48 / TOPIR% | 0.8 / 2.2% |
+| Setup, slice / top / flat | +84.2 / +19.7 / +14.4 ps | +70.9 / +16.7 / +0.9 ps | +70.8 / +17.7 / +0.9 ps | at least 0 |
+| Hold at FF, slice / top / flat | +9.7 / +5.0 / +8.1 ps | +8.1 / +8.4 / +8.5 ps | +8.1 / +8.4 / +8.5 ps | at least 0 |
+| Clock insertion, skew (flat) | 489.1, 49.7 ps | 467.6, 61.7 ps | 467.6, 61.7 ps | 600, 100 ps |
+| Power at 1.20 GHz, slice / top with slices | 48.37 / 417.76 mW | 47.53 / 411.10 mW | 47.35 / 409.65 mW | -- |
+| IR drop, slice / top | 0.49 / 1.98% | 0.49 / 1.94% | 0.48 / 1.94%% | 0.8 / 2.2% |
 | Slice utilization | 53.92% | 53.61% | 53.61% | 52 to 54% |
 | SLVT, slice / top / design | 4.79 / 16.73 / 6.18% | 5.46 / 18.67 / 7.05% | as the base | 28% |
 | Standard cells, slice / top | 26,682 / 28,122 | 26,789 / 29,263 | 26,789 / 29,263 | -- |
 | Spare cells, slice / top | -- | 392 (1.49%) / 514 (1.79%) | 390 / 501 left | 1 to 2% |
 | Farthest cell from a group, slice / top | -- | 16.6 / 28.1 um | -- | 20 / 30 um |
-| Spares used, nets routed again | -- | -- | 2 and 8 / 12 and 29 | -- |
+| Spares used, nets routed again | -- | -- | 2 and 8 / 13 (12 gates and the flip-flop) and 29 | -- |
 | Cells added, removed, moved, resized | -- | -- | 0 | 0 |
 | Latency, throughput | 7 and 8 edges, 8 | 7 and 8 edges, 8 | 7 and 8 edges, 8 | 8, 8 |
 | Macro clock pins with an edge in shift | 0 of 144 | 0 of 144 | 0 of 144 | 0 |
