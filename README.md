@@ -24,9 +24,9 @@ by age off, and ERR_STATUS gains the LOST bit (doc/release_notes.rst). The
 head's 1.20 GHz grade is the spare base, which keeps the configurations
 `ssc_slice_1200` and `ssc_top_1200`; release 1.3's spare-free layout is
 built from the tag `release-1.3`. The 943 ps grade and its two ECOs do not
-change. The figures below come from the builds of commits b6ec9eb and
-later (runs r29 and r30): the base's and the ECO's four configurations
-gave SIGNOFF PASS there, not yet under `--release`. Spare cells are in
+change. The figures below come from the build of commit 17f996a (runs
+r29 and r30): the base's and the ECO's four configurations gave SIGNOFF
+PASS there, not yet under `--release`. Spare cells are in
 doc/spare_cells.rst and the ECO in doc/eco.rst.
 
 ![Spare base of the top](doc/images/ssc_top_1200_spares.png)
@@ -157,6 +157,7 @@ rests on the staging macro's typical-only Liberty view is an estimate.
 | Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +144.4 ps slice, +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps; insertion 446.6 ps, skew 35.8 ps; utilization 52.83% | r23, r22 | met |
 | Staging macros idle in shift (release 1.2) | no macro clock edge, enables low in shift; macros work from the first capture edge; every target kept | 0 of 144 macro clock pins toggle in the shift of all 36 chains (144 of 144 in release 1.1); capture check and RTL bench pass; setup +143.9 ps slice, +108.9 ps top, +95.7 ps flat; hold +9.8, +9.5 and +10.0 ps; shift timed at both levels with nothing unclocked; power within 0.03% | r25 | met |
 | 1.20 GHz grade (release 1.3) | 833 ps at SS, every other target as above, same outlines and top pins | setup +84.2 ps slice, +19.7 ps top, +14.4 ps flat; hold +9.7, +5.0, +8.1 ps; insertion 489.1 ps, skew 49.7 ps; utilization 53.92%; IR 0.49 and 1.98%; SLVT 6.18%; 0 top and slice pins moved; idle shift, reset, latency, throughput pass | r27 | met, both configurations SIGNOFF PASS |
+| Spare base and metal-only ECO (release 1.4) | 1 to 2% spares within 20 / 30 um, every target above; ECO on M1 to M4 and V1 to V3 only | base: 392 / 514 spares (1.49 / 1.79%), 16.6 / 28.1 um, setup +70.9 / +16.7 / +0.9 ps, utilization 53.61%; ECO: 2 / 13 spares, 0 cells added or moved, V4 and M5 up unchanged, setup +70.8 / +17.7 / +0.9 ps | r29, r30 | met but for the top's endpoint comparison (pending) |
 
 ## Closed and open
 
@@ -198,7 +199,17 @@ Closed:
   against release 1.2, the hand-off set `1200` and routed pictures of
   both levels (r27).
 
-Open: signoff/pending holds no row.
+- Release 1.4: spare cells in the 1.20 GHz base (doc/spare_cells.rst,
+  `make check-grade-spares`), the specification change with its RTL
+  patch, Murphi run, review, patched benches and reference model, the
+  metal-only ECO of both levels (doc/eco.rst) with configurations
+  `ssc_slice_1200_metal_eco` and `ssc_top_1200_metal_eco` (SIGNOFF PASS,
+  recorded), `make check-metal-eco`, hand-off sets `1200` with spare lists
+  and `1200_metal_eco`, and pictures (r29, r30).
+
+Open: signoff/pending holds one row, the endpoint comparison at the top
+(`check-metal-eco-endpoints`, see the release 1.4 list above). The
+release run of release 1.4 has not been made.
 
 Weaknesses seen and not yet acted on:
 
