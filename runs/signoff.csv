@@ -13,19 +13,19 @@ ssc_slice,synth_cells,21997
 ssc_slice,timed_endpoints,27556
 ssc_slice,wire_length_um,176364
 ssc_slice_1200,bench_elements_per_cycle,1
-ssc_slice_1200,cell_area_um2,4320.81
+ssc_slice_1200,cell_area_um2,4283.22
 ssc_slice_1200,core_area_um2,8350.43
 ssc_slice_1200,die_area_um2,12397.8
 ssc_slice_1200,excepted_endpoints,0
 ssc_slice_1200,exceptions,3
-ssc_slice_1200,hold_slack_ns,0.009701
+ssc_slice_1200,hold_slack_ns,0.008145
 ssc_slice_1200,period_ns,0.833
-ssc_slice_1200,power_mw,48.371
-ssc_slice_1200,setup_slack_ns,0.084194
+ssc_slice_1200,power_mw,47.5272
+ssc_slice_1200,setup_slack_ns,0.070885
 ssc_slice_1200,synth_cells,23871
-ssc_slice_1200,timed_endpoints,27556
-ssc_slice_1200,utilization_spec_pct,53.9219
-ssc_slice_1200,wire_length_um,177734
+ssc_slice_1200,timed_endpoints,27612
+ssc_slice_1200,utilization_spec_pct,53.6065
+ssc_slice_1200,wire_length_um,176013
 ssc_slice_1200_metal_eco,bench_elements_per_cycle,1
 ssc_slice_1200_metal_eco,cell_area_um2,4283.22
 ssc_slice_1200_metal_eco,core_area_um2,8350.43
@@ -83,19 +83,19 @@ ssc_top,synth_cells,15208
 ssc_top,timed_endpoints,28666
 ssc_top,wire_length_um,553607
 ssc_top_1200,bench_elements_per_cycle,8
-ssc_top_1200,cell_area_um2,4366.11
+ssc_top_1200,cell_area_um2,4439.45
 ssc_top_1200,core_area_um2,139195
 ssc_top_1200,die_area_um2,140907
 ssc_top_1200,excepted_endpoints,324
 ssc_top_1200,exceptions,9
-ssc_top_1200,hold_slack_ns,0.004973
+ssc_top_1200,hold_slack_ns,0.008353
 ssc_top_1200,max_delays_ns,0.833
 ssc_top_1200,period_ns,0.833
-ssc_top_1200,power_mw,417.758
-ssc_top_1200,setup_slack_ns,0.019718
-ssc_top_1200,synth_cells,15263
-ssc_top_1200,timed_endpoints,28666
-ssc_top_1200,wire_length_um,557512
+ssc_top_1200,power_mw,411.1
+ssc_top_1200,setup_slack_ns,0.016727
+ssc_top_1200,synth_cells,15268
+ssc_top_1200,timed_endpoints,28706
+ssc_top_1200,wire_length_um,562683
 ssc_top_1200_metal_eco,bench_elements_per_cycle,8
 ssc_top_1200_metal_eco,cell_area_um2,4439.45
 ssc_top_1200_metal_eco,core_area_um2,139195
