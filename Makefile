@@ -164,7 +164,10 @@ ci:
 # the kit update's, each with its own runs, then the project's own checks
 # of the routed design before and after each ECO, the 1.20 GHz grade from
 # synthesis with its own runs and checks, and the hand-off views of all
-# four sets.
+# four sets; then release 1.4: the metal-only ECO of the grade's spare
+# base at each level with its two whole runs, its trial, checks, setup
+# paths and hand-off set. check-metal-eco runs last, since its endpoint
+# comparison fails at the top (signoff/pending) and would stop the recipe.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -188,7 +191,12 @@ signoff:
 	signoff run signoff/ssc_top_1200.toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) check-grade check-grade-pin-tables grade-flat-placed grade-flat-cts grade-flat-groute
 	$(MAKE) grade-slice-budgets grade-cell-kinds grade-setup-paths
-	$(MAKE) handoff handoff-eco handoff-shift-eco handoff-1200
-	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco check-handoff-1200
+	$(MAKE) metal-eco-trial metal-eco
+	signoff run signoff/ssc_slice_1200_metal_eco.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_top_1200_metal_eco.toml --release -j $(SIGNOFF_JOBS)
+	$(MAKE) metal-eco-setup-paths
+	$(MAKE) handoff handoff-eco handoff-shift-eco handoff-1200 handoff-1200-metal-eco
+	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco check-handoff-1200 check-handoff-1200-metal-eco
 	bash tests/xcheck/run.sh
 	bash tests/reset/run.sh
+	$(MAKE) check-metal-eco

@@ -157,8 +157,9 @@ METAL_ECO_FINAL := $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(METAL_ECO_DIR)
 
 .PHONY: metal-eco-trial metal-eco-slice metal-eco-top metal-eco
 metal-eco-trial: $(METAL_ECO_DIR)/trial/ssc_slice.txt $(METAL_ECO_DIR)/trial/ssc_top.txt
-metal-eco-slice: $(addprefix $(METAL_ECO_SLICE_DIR)/,final.def final.v final.gds 1_synth.v) $(METAL_ECO_SLICE_VIEWS)
-metal-eco-top: $(addprefix $(METAL_ECO_TOP_DIR)/,final.def final.v final.gds 1_synth.v)
+# Each level also writes the design descriptions that its sign-off reads.
+metal-eco-slice: $(addprefix $(METAL_ECO_SLICE_DIR)/,final.def final.v final.gds 1_synth.v) $(METAL_ECO_SLICE_VIEWS) $(METAL_ECO_DESIGNS)
+metal-eco-top: $(addprefix $(METAL_ECO_TOP_DIR)/,final.def final.v final.gds 1_synth.v) $(METAL_ECO_DESIGNS)
 metal-eco: metal-eco-slice metal-eco-top
 
 help::

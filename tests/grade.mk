@@ -156,12 +156,15 @@ grade-cell-kinds:
 # database and flat, into the setup paths table of flow/paths.mk
 grade-setup-paths: SETUP_PATHS_DIR = $(GRADE_CHECK_DIR)/setup_paths
 
-# $(call grade_setup_paths_level,LEVEL,MORE_FILES)
+# $(call grade_setup_paths_level,LEVEL,MORE_FILES[,LAYOUT_DIR,SLICE_VIEW_DIR])
+# The layout folder defaults to the grade's own, the slice views to the
+# grade slice's.
 define grade_setup_paths_level
 	@rm -f $(SETUP_PATHS_OUT)/$(1).txt
-	@echo "setup paths of the $(GRADE) grade's $(1)"
-	@$(call grade_inputs,setup paths,$(addprefix $(GRADE_DIR)/$(1)/,11_final.odb final.spef) $(KIT_UPDATE) $(GRADE_SESSION) $(2))
-	@$(call grade_env,$(1)) KIT_UPDATE=$(GRADE_KIT_UPDATE) PATHS_DB=11_final PATHS_REPORT=$(SETUP_PATHS_OUT)/$(1).txt \
+	@echo "setup paths of the $(GRADE) grade's $(1) in $(or $(3),$(GRADE_DIR)/$(1))"
+	@$(call grade_inputs,setup paths,$(addprefix $(or $(3),$(GRADE_DIR)/$(1))/,11_final.odb final.spef) $(KIT_UPDATE) $(GRADE_SESSION) $(2))
+	@$(call grade_env,$(1)) RESULTS=$(abspath $(or $(3),$(GRADE_DIR)/$(1))) SLICE_VIEW_DIR=$(abspath $(or $(4),$(GRADE_SLICE_DIR)/views)) \
+		KIT_UPDATE=$(GRADE_KIT_UPDATE) PATHS_DB=11_final PATHS_REPORT=$(SETUP_PATHS_OUT)/$(1).txt \
 		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/setup_paths.tcl > $(SETUP_PATHS_OUT)/$(1).log 2>&1 \
 		|| { tail -n 20 $(SETUP_PATHS_OUT)/$(1).log; exit 1; }
 	$(call paths_table,$(1))
@@ -178,6 +181,25 @@ grade-setup-paths:
 	@MODE=func CORNER=SS OUT=$(SETUP_PATHS_OUT) SDC=$(abspath $(GRADE_TOP_SDC)) KIT_UPDATE=$(GRADE_KIT_UPDATE) \
 		TOP_NETLIST=$(abspath $(GRADE_TOP_DIR)/final.v) SLICE_NETLIST=$(abspath $(GRADE_SLICE_DIR)/final.v) \
 		TOP_SPEF=$(abspath $(GRADE_TOP_DIR)/final.spef) SLICE_SPEF=$(abspath $(GRADE_SLICE_DIR)/final.spef) \
+		PATHS_REPORT=$(SETUP_PATHS_OUT)/flat.txt \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) tests/flat/timing.tcl > $(SETUP_PATHS_OUT)/flat.log 2>&1 \
+		|| { tail -n 20 $(SETUP_PATHS_OUT)/flat.log; exit 1; }
+	$(call paths_table,flat)
+
+# The same tables after the metal-only ECO, each level on the ECO's routed
+# database with the ECO slice's views, and flat on the ECO's netlists
+.PHONY: metal-eco-setup-paths
+metal-eco-setup-paths: SETUP_PATHS_DIR = $(METAL_ECO_CHECK_DIR)/setup_paths
+metal-eco-setup-paths:
+	@mkdir -p $(SETUP_PATHS_OUT)
+	$(call grade_setup_paths_level,ssc_slice,,$(METAL_ECO_SLICE_DIR),$(METAL_ECO_SLICE_DIR)/views)
+	$(call grade_setup_paths_level,ssc_top,$(METAL_ECO_SLICE_VIEWS),$(METAL_ECO_TOP_DIR),$(METAL_ECO_SLICE_DIR)/views)
+	@rm -f $(SETUP_PATHS_OUT)/flat.txt
+	@echo "setup paths of the metal-only ECO, flat"
+	@$(call grade_inputs,setup paths,$(addprefix $(METAL_ECO_TOP_DIR)/final.,v spef) $(addprefix $(METAL_ECO_SLICE_DIR)/final.,v spef) $(KIT_UPDATE))
+	@MODE=func CORNER=SS OUT=$(SETUP_PATHS_OUT) SDC=$(abspath $(GRADE_TOP_SDC)) KIT_UPDATE=$(GRADE_KIT_UPDATE) \
+		TOP_NETLIST=$(abspath $(METAL_ECO_TOP_DIR)/final.v) SLICE_NETLIST=$(abspath $(METAL_ECO_SLICE_DIR)/final.v) \
+		TOP_SPEF=$(abspath $(METAL_ECO_TOP_DIR)/final.spef) SLICE_SPEF=$(abspath $(METAL_ECO_SLICE_DIR)/final.spef) \
 		PATHS_REPORT=$(SETUP_PATHS_OUT)/flat.txt \
 		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) tests/flat/timing.tcl > $(SETUP_PATHS_OUT)/flat.log 2>&1 \
 		|| { tail -n 20 $(SETUP_PATHS_OUT)/flat.log; exit 1; }
@@ -236,6 +258,7 @@ help::
 	@echo "  check-grade-latency       acceptance to staging write on release 1.2's RTL at $(GRADE_PERIOD_NS) ns"
 	@echo "  grade-cell-kinds          routed cells by kind and hold cells by path, both levels"
 	@echo "  grade-setup-paths         the five worst setup paths, each level and flat"
+	@echo "  metal-eco-setup-paths     the same after the metal-only ECO"
 	@echo "  check-grade-spares        spare groups, their distance to every cell, ties and chains, and the spare lists"
 	@echo "  check-grade               flat timing, SLVT, floorplans, clock, shift, reset, latency, pins and spares"
 
