@@ -242,10 +242,10 @@ the plan and the released design.
             reads an age of 4,464, so a check that old    N cycles of becoming the head.
             lines drain at once fails.
 5  medium   The ECO route of release 1.2 routes up to the The changed nets are routed on M2 to M4 in a  The slice's first edit under the
-            level's top layer and places fill again, and  session of their own with every other net     frozen check (r30); both ECO
-            the router moves neighbours and trunks.       held, and fill is locked. V4 is held with M5  configurations' frozen check
-            Item B lies under the trunk on M6 and M7, so  and above.
-            the held layers and the base layers would
+            level's top layer and places fill again, and  session of their own with every other net     frozen check (r30); the top's
+            the router moves neighbours and trunks.       held, and fill is locked. V4 is held with M5  one-spare dry run, made after its
+            Item B lies under the trunk on M6 and M7, so  and above.                                    ECO (r31); both ECO
+            the held layers and the base layers would                                                   configurations' frozen check
             fail. The held list also missed V4.
 == ======== ============================================= ============================================= =====================================
 

@@ -255,6 +255,19 @@ order and outline, and the slice's clock tree, and hold V4 and M5 and
 above. Their equivalence is to release 1.4's RTL synthesized as the base
 was, and their benches are release 1.4's.
 
+The method was proved on one spare at each level under the frozen check.
+In the slice this was the first edit, one gate at ``head_aged`` (runs,
+r30). At the top, ``make metal-eco-dry-top`` moves one spare inverter's
+input onto the ERR_STATUS write strobe and leaves its output open, so the
+logic stays the base's. It then runs the frozen, slack, routing and
+equivalence checks on a copy of the top ECO's configuration pointed at
+that layout and at the base's design. This dry run was made after the
+top's ECO, not before it (runs, r31). ``make signoff`` does not run it.
+
+``make metal-eco-setup-paths`` writes the five worst setup paths of each
+level and flat after the ECO, beside ``make grade-setup-paths`` for the
+base.
+
 ``make check-metal-eco`` runs the grade's routed checks on the ECO's files
 (flat timing, SLVT, floorplans, clock, the shift of all 36 chains with the
 base's chain lists), the list of spares taken, the RTL checks on release

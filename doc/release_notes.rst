@@ -92,7 +92,8 @@ What is open
 - The port bands' 18 spare groups have no flip-flop, and the top has 514
   spares (1.79%), over the 420 planned, for the bands' coverage.
 - The method was proved on the slice's first edit under the frozen
-  check; the top has no separate one-spare dry run.
+  check; the top's one-spare dry run (``make metal-eco-dry-top``) was made
+  after the top's ECO.
 - The release run of ``make signoff`` for release 1.4 has not been made.
 
 Release 1.3

@@ -49,7 +49,7 @@ the project's own checks.
 | Hold at FF, slice / top / flat | +9.7 / +5.0 / +8.1 ps | +8.1 / +8.4 / +8.5 ps | +8.1 / +8.4 / +8.5 ps | at least 0 |
 | Clock insertion, skew (flat) | 489.1, 49.7 ps | 467.6, 61.7 ps | 467.6, 61.7 ps | 600, 100 ps |
 | Power at 1.20 GHz, slice / top with slices | 48.37 / 417.76 mW | 47.53 / 411.10 mW | 47.35 / 409.65 mW | -- |
-| IR drop, slice / top | 0.49 / 1.98% | 0.49 / 1.94% | 0.48 / 1.94%% | 0.8 / 2.2% |
+| IR drop, slice / top | 0.49 / 1.98% | 0.49 / 1.94% | 0.48 / 1.94% | 0.8 / 2.2% |
 | Slice utilization | 53.92% | 53.61% | 53.61% | 52 to 54% |
 | SLVT, slice / top / design | 4.79 / 16.73 / 6.18% | 5.46 / 18.67 / 7.05% | as the base | 28% |
 | Standard cells, slice / top | 26,682 / 28,122 | 26,789 / 29,263 | 26,789 / 29,263 | -- |
@@ -73,8 +73,9 @@ Open in release 1.4:
   registers, the thinnest margin of the design.
 - The top's port bands have spare groups without a flip-flop, and the top
   carries 514 spares (1.79%) rather than about 420, for the bands.
-- No one-spare dry run was made at the top; the method was proved on the
-  slice's first edit under the frozen check.
+- The top's one-spare dry run (`make metal-eco-dry-top`, r31) was made
+  after the top's ECO rather than before it; the method had been proved
+  on the slice's first edit first.
 
 ## The 943 ps grade against the 1.20 GHz grade
 
