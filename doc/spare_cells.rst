@@ -110,6 +110,32 @@ the repair, not the logic:
 The cell counts are reported with and without spares, and the size
 estimates are compared without them.
 
+Spares by kind
+--------------
+
+As ``make check-grade-spares`` reports them on the base (runs, r29). All
+cells are of the L threshold; names drop ``_ASAP7_75t_L``.
+
+============================================ ================ ================
+Kind                                         ``ssc_slice``    ``ssc_top``
+============================================ ================ ================
+INVx1, INVx2, BUFx2                          28 each          38 each
+NAND2x1, NAND3x1, NOR2x1, NOR3x1             28 each          38 each
+AOI21x1, AOI22x1, OAI21x1, OAI22x1, AO22x2   28 each          38 each
+TIELOx1                                      28               38
+scan flip-flops SDFHx1 / x2 / x3 / x4        27 / 1 / 0 / 0   15 / 3 / 1 / 1
+all spares                                   392 (49.0 um2)   514 (60.1 um2)
+other standard cells                         26,397           28,749
+============================================ ================ ================
+
+The flip-flops are placed as SDFHx1. They are left free of don't-touch,
+since the tree builder stops on a don't-touch register, and the flow's
+repair sized six of them up: ``spare_10_flop`` in the slice, and
+``spare_18_flop``, ``spare_27_flop`` (x3), ``spare_28_flop`` (x4),
+``spare_31_flop`` and ``spare_33_flop`` at the top. Each stays on its
+chain with its functional input tied, and serves as a spare of its
+drive.
+
 Checks
 ------
 
