@@ -165,9 +165,11 @@ ci:
 # of the routed design before and after each ECO, the 1.20 GHz grade from
 # synthesis with its own runs and checks, and the hand-off views of all
 # four sets; then release 1.4: the metal-only ECO of the grade's spare
-# base at each level with its two whole runs, its trial, checks, setup
-# paths and hand-off set. check-metal-eco runs last, since its endpoint
-# comparison fails at the top (signoff/pending) and would stop the recipe.
+# base at each level with its two whole runs, its trial, the top's
+# one-spare dry run, setup paths, the spares it left (which its hand-off
+# set lists) and hand-off set. check-metal-eco runs last, since its
+# endpoint comparison fails at the top (signoff/pending) and would stop
+# the recipe.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -194,7 +196,8 @@ signoff:
 	$(MAKE) metal-eco-trial metal-eco
 	signoff run signoff/ssc_slice_1200_metal_eco.toml --release -j $(SIGNOFF_JOBS)
 	signoff run signoff/ssc_top_1200_metal_eco.toml --release -j $(SIGNOFF_JOBS)
-	$(MAKE) metal-eco-setup-paths
+	$(MAKE) metal-eco-dry-top
+	$(MAKE) metal-eco-setup-paths check-metal-eco-spares
 	$(MAKE) handoff handoff-eco handoff-shift-eco handoff-1200 handoff-1200-metal-eco
 	$(MAKE) check-handoff check-handoff-eco check-handoff-shift-eco check-handoff-1200 check-handoff-1200-metal-eco
 	bash tests/xcheck/run.sh
