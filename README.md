@@ -214,9 +214,10 @@ release run of release 1.4 has not been made.
 
 Weaknesses seen and not yet acted on:
 
-- The 1.20 GHz grade's top has the least setup margin of the design
-  (+19.7 ps at sign-off, +14.4 ps flat), on the element ports' paths into
-  the dispatch registers, and +5.0 ps of hold. Its flow reads the scan
+- The 1.20 GHz grade's top has the least setup margin of the design:
+  +16.7 ps at sign-off and +0.9 ps flat on the spare base (r29, r31),
+  against +19.7 and +14.4 ps in release 1.3, on the element ports' paths
+  into the dispatch registers. Its flow reads the scan
   inputs' hold some 7 ps better than sign-off does, so its routed hold
   repair aims at 12 ps. Flat timing at the top's placement runs with
   ideal clocks and is read without the scan port paths (r27).
@@ -303,7 +304,14 @@ of the L2 buffers, a layout change.
     make check-grade   # the grade's own checks (flat timing, SLVT, floorplans, clock, idle shift, reset, latency, pins)
     make grade-flat-placed grade-flat-cts grade-flat-groute  # flat timing at the grade top's checkpoints
     make grade-slice-budgets  # outside times at the slice pins in the grade's flat timing
-    make handoff-1200  # the hand-off set of the grade
+    make handoff-1200  # the hand-off set of the grade, with the spare lists
+    make check-grade-spares  # groups, coverage, ties and chains of the spare cells
+    make metal-eco-trial  # release 1.4's edits timed on the base before the ECO
+    make metal-eco     # the metal-only ECO of both levels on the 1.20 GHz base
+    make metal-eco-dry-top  # one spare reconnected at the top, with a partial sign-off under the frozen check
+    make metal-eco-setup-paths  # the five worst setup paths after the metal-only ECO
+    make check-metal-eco  # the grade's routed checks on the ECO, endpoints, spares used, reset and latency
+    make handoff-1200-metal-eco  # the hand-off set after the metal-only ECO, with the spares left
 
 The test command is `make ci`. It first writes the inputs that its
 groups share (release 1.2's patched RTL, the updated kit and the grade's
@@ -311,14 +319,16 @@ design descriptions), then runs sign-off's lock, design, bench, mutant
 and coverage checks of both levels, the slice's flow through detailed
 placement with its constraint, equivalence and floorplan checks, the
 early sign-off run of both levels, for release 1.2 the patched RTL's
-design and bench runs at both levels and the RTL idle bench, and for the
+design and bench runs at both levels and the RTL idle bench, for the
 1.20 GHz grade the lock and design checks of both levels and the early
-sign-off run on its slice placed at 833 ps on the updated kit, 18 steps
-in all. The grade's benches, its top's layout and everything after
-placement stay out of CI, since they need the grade's routed slice and
-take well over the 20 minutes CI aims at. `make signoff` runs them. CI
-passed its 18 steps in 18 minutes 18 seconds on 15 cores on commit
-d039898, with an empty HOME, beside the release run (r27).
+sign-off run on its slice placed at 833 ps on the updated kit, and for
+release 1.4 the metal-only ECO configurations' lock, design and bench
+checks with the patched benches at both levels, 20 steps in all. The grade's benches, its top's layout and everything after
+placement stay out of CI, and so do the metal-only ECO's layouts, which
+start from the routed base: they need the grade's routed slice and take
+well over the 20 minutes CI aims at. `make signoff` runs them. CI
+passed its 20 steps in 18 minutes 14 seconds on 15 cores on commit
+49b1ca7, with an empty HOME, beside the Release 1.4 run (r32).
 
 `make signoff` rebuilds both grades, the 943 ps grade's two ECOs, all
 eight whole sign-off runs under `--release`, every own check and all four
@@ -341,7 +351,9 @@ folder elsewhere.
 - `constraints/` the SDC of each level and grade; `flow/` the layout
   scripts and settings, with the 1.20 GHz grade's patches in
   `flow/grade/` and its pin tables in `flow/pins/`; `tools/` the tool
-  layer; `eco/` the RTL patch of release 1.2's shift ECO.
+  layer; `eco/` the RTL patch of release 1.2's shift ECO and release
+  1.4's RTL and bench patches; `flow/metal_eco/` the metal-only ECO's
+  edits.
 - `signoff/` the sign-off configurations, limits, pending list and report
   excerpts; `designs/` the design descriptions; `tests/` the project's
   own checks and case lists.
