@@ -85,7 +85,8 @@ What is open
   of ``scan_out[32]`` and ``scan_out[33]`` move by +23.7 and -23.5 ps: their
   data paths are unchanged, but the register that sets the ports'
   reference arrival is another one after the ECO, with a different
-  common clock path. Every slack stays positive.
+  common clock path. Every slack stays positive. A route with twice the
+  spacing on the changed nets moved more, and was not taken.
 - Flat setup is +0.9 ps on the element ports' paths into the dispatch
   registers, against +14.4 ps in release 1.3, while the top alone reads
   +16.7 ps.
@@ -94,7 +95,11 @@ What is open
 - The method was proved on the slice's first edit under the frozen
   check; the top's one-spare dry run (``make metal-eco-dry-top``) was made
   after the top's ECO.
-- The release run of ``make signoff`` for release 1.4 has not been made.
+- The release run (``make signoff`` of commit 49b1ca7 on a clean clone,
+  185 minutes) gave SIGNOFF PASS under ``--release`` for all ten
+  configurations, reproduced all 139 recorded figures and passed every
+  hand-off check and every own check but the top's endpoint comparison
+  above, on which it ended with exit code 2 at its last step.
 
 Release 1.3
 -----------

@@ -16,18 +16,20 @@ column on the west edge, and the clock trunk (yellow) up the input column
 and along the spine to the slices. The routed slice is in
 [doc/images/ssc_slice_routed.png](doc/images/ssc_slice_routed.png).
 
-**Status: Release 1.4, built and signed off level by level, release run
-not yet made.** Release 1.4 puts spare cells into the base of the
+**Status: Release 1.4, signed off: all ten configurations give SIGNOFF
+PASS under `--release` in the release run of commit 49b1ca7 (r32), with
+one own check missed (below).** Release 1.4 puts spare cells into the base of the
 1.20 GHz grade and makes a two-item change of the specification on them
 as a metal-only ECO at both levels: a `DRAIN_TIMEOUT` of 0 turns draining
 by age off, and ERR_STATUS gains the LOST bit (doc/release_notes.rst). The
 head's 1.20 GHz grade is the spare base, which keeps the configurations
 `ssc_slice_1200` and `ssc_top_1200`; release 1.3's spare-free layout is
 built from the tag `release-1.3`. The 943 ps grade and its two ECOs do not
-change. The figures below come from the build of commit 17f996a (runs
-r29 and r30): the base's and the ECO's four configurations gave SIGNOFF
-PASS there, not yet under `--release`. Spare cells are in
-doc/spare_cells.rst and the ECO in doc/eco.rst.
+change. The figures below come from runs r29 and r30 (the build of
+commit 17f996a) and r31; the release run of commit 49b1ca7 (r32) rebuilt
+every level from RTL and reproduced all 139 recorded figures and the
+final layouts byte for byte. Spare cells are in doc/spare_cells.rst and
+the ECO in doc/eco.rst.
 
 ![Spare base of the top](doc/images/ssc_top_1200_spares.png)
 
@@ -62,13 +64,14 @@ the project's own checks.
 
 Open in release 1.4:
 
-- The release run (`make signoff` of the final commit on a clean clone,
-  all ten configurations under `--release`) has not been made.
 - Endpoints through no changed net: the slice's all stay within 2 ps
   (largest 1.1 ps). At the top two scan hops move 2.1 and 2.5 ps, and the
   func budgets of `scan_out[32]` and `scan_out[33]` move by about 23 ps in
   opposite directions, because another register sets the ports' reference
-  arrival after the ECO. `make check-metal-eco` fails on these.
+  arrival after the ECO. `make check-metal-eco` fails on these, so the
+  release run ends with exit code 2 at its last step, after every other
+  step passed (r32). A route with twice the spacing on the changed nets
+  moved more (r31). The row stands in signoff/pending.
 - Flat setup is +0.9 ps, on the element ports' paths into the dispatch
   registers, the thinnest margin of the design.
 - The top's port bands have spare groups without a flip-flop, and the top
@@ -158,7 +161,7 @@ rests on the staging macro's typical-only Liberty view is an estimate.
 | Kit update ECO | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells at both levels; setup +144.4 ps slice, +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps; insertion 446.6 ps, skew 35.8 ps; utilization 52.83% | r23, r22 | met |
 | Staging macros idle in shift (release 1.2) | no macro clock edge, enables low in shift; macros work from the first capture edge; every target kept | 0 of 144 macro clock pins toggle in the shift of all 36 chains (144 of 144 in release 1.1); capture check and RTL bench pass; setup +143.9 ps slice, +108.9 ps top, +95.7 ps flat; hold +9.8, +9.5 and +10.0 ps; shift timed at both levels with nothing unclocked; power within 0.03% | r25 | met |
 | 1.20 GHz grade (release 1.3) | 833 ps at SS, every other target as above, same outlines and top pins | setup +84.2 ps slice, +19.7 ps top, +14.4 ps flat; hold +9.7, +5.0, +8.1 ps; insertion 489.1 ps, skew 49.7 ps; utilization 53.92%; IR 0.49 and 1.98%; SLVT 6.18%; 0 top and slice pins moved; idle shift, reset, latency, throughput pass | r27 | met, both configurations SIGNOFF PASS |
-| Spare base and metal-only ECO (release 1.4) | 1 to 2% spares within 20 / 30 um, every target above; ECO on M1 to M4 and V1 to V3 only | base: 392 / 514 spares (1.49 / 1.79%), 16.6 / 28.1 um, setup +70.9 / +16.7 / +0.9 ps, utilization 53.61%; ECO: 2 / 13 spares, 0 cells added or moved, V4 and M5 up unchanged, setup +70.8 / +17.7 / +0.9 ps | r29, r30 | met but for the top's endpoint comparison (pending) |
+| Spare base and metal-only ECO (release 1.4) | 1 to 2% spares within 20 / 30 um, every target above; ECO on M1 to M4 and V1 to V3 only | base: 392 / 514 spares (1.49 / 1.79%), 16.6 / 28.1 um, setup +70.9 / +16.7 / +0.9 ps, utilization 53.61%; ECO: 2 / 13 spares, 0 cells added or moved, V4 and M5 up unchanged, setup +70.8 / +17.7 / +0.9 ps | r29, r30, r32 | met but for the top's endpoint comparison (pending); all four configurations SIGNOFF PASS under `--release` in r32 |
 
 ## Closed and open
 
@@ -209,8 +212,8 @@ Closed:
   and `1200_metal_eco`, and pictures (r29, r30).
 
 Open: signoff/pending holds one row, the endpoint comparison at the top
-(`check-metal-eco-endpoints`, see the release 1.4 list above). The
-release run of release 1.4 has not been made.
+(`check-metal-eco-endpoints`, see the release 1.4 list above), the one
+own check that release 1.4's run (r32) missed.
 
 Weaknesses seen and not yet acted on:
 
@@ -260,8 +263,11 @@ and the top to 15,208 (26,000 and 16,000 estimated).
 
 ## Earlier releases
 
-Releases 1.2, 1.1 and 1.0 stay buildable from their tags: `git clone` the
-project beside the shared lock folder, `git checkout release-1.2`
+The head is release 1.4, tagged `release-1.4` on the commit that records
+its release run; that run was made on commit 49b1ca7, and the commits
+between change only documents and records. Releases 1.3, 1.2, 1.1 and
+1.0 stay buildable from their tags: `git clone` the project beside the
+lock folder, `git checkout release-1.3` (commit cd8be7c), `release-1.2`
 (commit 16399af), `release-1.1` (commit e9a9f52) or `release-1.0` (commit
 1d9b186) and run `make signoff`. Release 1.2's RTL is release 1.1's with
 the patch in eco/, and its make rebuilds release 1.1's databases
@@ -330,13 +336,16 @@ well over the 20 minutes CI aims at. `make signoff` runs them. CI
 passed its 20 steps in 18 minutes 14 seconds on 15 cores on commit
 49b1ca7, with an empty HOME, beside the Release 1.4 run (r32).
 
-`make signoff` rebuilds both grades, the 943 ps grade's two ECOs, all
-eight whole sign-off runs under `--release`, every own check and all four
-hand-off sets, with `THREADS=8` and `SIGNOFF_JOBS=8`. Release 1.3's run
-(r28) went through once without a break on a clean clone of commit
-d039898 in 203 minutes. All eight configurations gave SIGNOFF PASS under
-`--release`, every own check and all four hand-off sets passed, and all
-111 recorded figures were reproduced.
+`make signoff` rebuilds both grades, the 943 ps grade's two ECOs and the
+1.20 GHz base's metal-only ECO, all ten whole sign-off runs under
+`--release`, the top's one-spare dry run, every own check and all five
+hand-off sets. Release 1.4's run (r32) went through once without a break
+on a clean clone of commit 49b1ca7 in 185 minutes, with `THREADS=8` and
+`SIGNOFF_JOBS=14`. All ten configurations gave SIGNOFF PASS under
+`--release`, all five hand-off sets and every own check but one passed,
+and all 139 recorded figures were reproduced, release 1.2's 83 among
+them. It ended with exit code 2 at its last step, `make check-metal-eco`,
+whose endpoint comparison at the top is the listed miss above.
 
 The project needs the installed `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA for pictures and flat timing, KLayout,
