@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record below. Setup figures are at
+Each run that decided something has a record of its own, listed below. Setup figures are at
 the slow corner (SS) and hold figures at the corner named, with 5%
 derates. Placement rows (7_dplace and earlier) are in the layout mode of
 the constraints with ideal clocks, before the clock tree and hold repair;
