@@ -12,6 +12,25 @@ and keeps its configuration names, locked limits and benches. Release
 1.3's spare-free layout is built from its tag. The 943 ps grade and its
 two ECOs do not change.
 
+Release 1.4 is signed off. All ten configurations give SIGNOFF PASS
+under ``--release`` in the release run of commit 49b1ca7 (r32), with one
+own check missed (What is open, below). The head's 1.20 GHz grade is the
+spare base, which keeps the configurations ``ssc_slice_1200`` and
+``ssc_top_1200``. The figures below come from runs r29 and r30 (the build
+of commit 17f996a) and r31. The release run rebuilt every level from RTL
+and reproduced all 139 recorded figures and the final layouts byte for
+byte. The spare cells are described in the Spare cells note and the ECO
+in the Kit update ECO note (Metal-only ECO, release 1.4).
+
+.. image:: images/ssc_top_1200_spares.png
+   :width: 100%
+   :alt: The top's spare base with its spare groups
+
+The top's base with its spare groups (yellow) over the logic. The slice's
+is ``doc/images/ssc_slice_1200_spares.png``, and the ECO's changed nets
+and spares are in ``doc/images/ssc_slice_1200_metal_eco.png`` and
+``doc/images/ssc_top_1200_metal_eco.png``.
+
 What software sees
 ~~~~~~~~~~~~~~~~~~
 
@@ -46,35 +65,97 @@ What changed
 - Hand-off sets ``1200`` (with the spare lists) and ``1200_metal_eco``
   (with the spares left), and pictures of both.
 
-Figures
-~~~~~~~
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off figures, setup at SS and hold at FF, from r27 (release 1.3),
-r29 (the spare base) and r30 (the ECO). Flat, insertion, skew and SLVT
-are the project's own checks.
+r29 (the spare base) and r30 (the ECO). Flat, insertion, skew, SLVT and
+the endpoint comparison are the project's own checks.
 
-============================ ============== ============== ============== ===========
-Figure                       1.3            Spare base     Metal ECO      Target
-============================ ============== ============== ============== ===========
-Setup, slice                 +84.2 ps       +70.9 ps       +70.8 ps       at least 0
-Setup, top                   +19.7 ps       +16.7 ps       +17.7 ps       at least 0
-Setup, flat                  +14.4 ps       +0.9 ps        +0.9 ps        at least 0
-Hold, slice / top / flat     +9.7 / +5.0 /  +8.1 / +8.4 /  +8.1 / +8.4 /  at least 0
-                             +8.1 ps        +8.5 ps        +8.5 ps
-Insertion, skew (flat)       489.1, 49.7 ps 467.6, 61.7 ps 467.6, 61.7 ps 600, 100 ps
-Power, slice                 48.37 mW       47.53 mW       47.35 mW       --
-Power, top and slices        417.76 mW      411.10 mW      409.65 mW      --
-Slice utilization            53.92%         53.61%         53.61%         52 to 54%
-IR drop, slice / top         0.49 / 1.98%   0.49 / 1.94%   0.48 / 1.94%   0.8 / 2.2%
-SLVT, slice / top / design   4.79 / 16.73 / 5.46 / 18.67 / as the base    28%
-                             6.18%          7.05%
-Standard cells, slice        26,682         26,789 (392    26,789         --
-                                            spares)
-Standard cells, top          28,122         29,263 (514    29,263         --
-                                            spares)
-Spares used, slice / top     --             --             2 / 13         --
-Nets routed again            --             --             8 / 29         --
-============================ ============== ============== ============== ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - Figure
+     - 1.3
+     - Spare base
+     - Metal-only ECO
+     - Target
+   * - Setup, slice / top / flat
+     - +84.2 / +19.7 / +14.4 ps
+     - +70.9 / +16.7 / +0.9 ps
+     - +70.8 / +17.7 / +0.9 ps
+     - at least 0
+   * - Hold at FF, slice / top / flat
+     - +9.7 / +5.0 / +8.1 ps
+     - +8.1 / +8.4 / +8.5 ps
+     - +8.1 / +8.4 / +8.5 ps
+     - at least 0
+   * - Clock insertion, skew (flat)
+     - 489.1, 49.7 ps
+     - 467.6, 61.7 ps
+     - 467.6, 61.7 ps
+     - 600, 100 ps
+   * - Power at 1.20 GHz, slice / top with slices
+     - 48.37 / 417.76 mW
+     - 47.53 / 411.10 mW
+     - 47.35 / 409.65 mW
+     - --
+   * - IR drop, slice / top
+     - 0.49 / 1.98%
+     - 0.49 / 1.94%
+     - 0.48 / 1.94%
+     - 0.8 / 2.2%
+   * - Slice utilization
+     - 53.92%
+     - 53.61%
+     - 53.61%
+     - 52 to 54%
+   * - SLVT, slice / top / design
+     - 4.79 / 16.73 / 6.18%
+     - 5.46 / 18.67 / 7.05%
+     - as the base
+     - 28%
+   * - Standard cells, slice / top
+     - 26,682 / 28,122
+     - 26,789 / 29,263
+     - 26,789 / 29,263
+     - --
+   * - Spare cells, slice / top
+     - --
+     - 392 (1.49%) / 514 (1.79%)
+     - 390 / 501 left
+     - 1 to 2%
+   * - Farthest cell from a group, slice / top
+     - --
+     - 16.6 / 28.1 um
+     - --
+     - 20 / 30 um
+   * - Spares used, slice / top
+     - --
+     - --
+     - 2 / 13 (12 gates and the flip-flop)
+     - --
+   * - Nets routed again, slice / top
+     - --
+     - --
+     - 8 / 29
+     - --
+   * - Cells added, removed, moved, resized
+     - --
+     - --
+     - 0
+     - 0
+   * - Latency, throughput
+     - 7 and 8 edges, 8
+     - 7 and 8 edges, 8
+     - 7 and 8 edges, 8
+     - 8, 8
+   * - Macro clock pins with an edge in shift
+     - 0 of 144
+     - 0 of 144
+     - 0 of 144
+     - 0
 
 What is open
 ~~~~~~~~~~~~
@@ -85,21 +166,297 @@ What is open
   of ``scan_out[32]`` and ``scan_out[33]`` move by +23.7 and -23.5 ps: their
   data paths are unchanged, but the register that sets the ports'
   reference arrival is another one after the ECO, with a different
-  common clock path. Every slack stays positive. A route with twice the
-  spacing on the changed nets moved more, and was not taken.
+  common clock path. Every slack stays positive. ``make check-metal-eco``
+  fails on these, so the release run ends with exit code 2 at its last
+  step, after every other step passed (r32). A route with twice the
+  spacing on the changed nets moved more (r31), and was not taken. The
+  row stands in signoff/pending.
 - Flat setup is +0.9 ps on the element ports' paths into the dispatch
   registers, against +14.4 ps in release 1.3, while the top alone reads
-  +16.7 ps.
+  +16.7 ps. It is the thinnest margin of the design.
 - The port bands' 18 spare groups have no flip-flop, and the top has 514
   spares (1.79%), over the 420 planned, for the bands' coverage.
 - The method was proved on the slice's first edit under the frozen
-  check; the top's one-spare dry run (``make metal-eco-dry-top``) was made
-  after the top's ECO.
+  check. The top's one-spare dry run (``make metal-eco-dry-top``, r31) was
+  made after the top's ECO rather than before it.
 - The release run (``make signoff`` of commit 49b1ca7 on a clean clone,
-  185 minutes) gave SIGNOFF PASS under ``--release`` for all ten
-  configurations, reproduced all 139 recorded figures and passed every
-  hand-off check and every own check but the top's endpoint comparison
-  above, on which it ended with exit code 2 at its last step.
+  184 minutes 48 seconds, r32) gave SIGNOFF PASS under ``--release`` for
+  all ten configurations, reproduced all 139 recorded figures and passed
+  every hand-off check and every own check but the top's endpoint
+  comparison above, on which it ended with exit code 2 at its last step.
+
+Release run and CI
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds both grades, the 943 ps grade's two ECOs and the
+1.20 GHz base's metal-only ECO, all ten whole sign-off runs under
+``--release``, the top's one-spare dry run, every own check and all five
+hand-off sets. Release 1.4's run (r32) went through once without a break
+on a clean clone of commit 49b1ca7 in 184 minutes 48 seconds, with
+``THREADS=8`` and ``SIGNOFF_JOBS=14``. All ten configurations gave SIGNOFF
+PASS under ``--release``, all five hand-off sets and every own check but
+one passed, and all 139 recorded figures were reproduced, release 1.2's
+83 among them. It ended with exit code 2 at its last step,
+``make check-metal-eco``, whose endpoint comparison at the top is the
+listed miss above.
+
+The test command is ``make ci``. It first writes the inputs that its
+groups share (release 1.2's patched RTL, the updated kit and the grade's
+design descriptions), then runs sign-off's lock, design, bench, mutant
+and coverage checks of both levels, the slice's flow through detailed
+placement with its constraint, equivalence and floorplan checks, and the
+early sign-off run of both levels. For release 1.2 it runs the patched
+RTL's design and bench runs at both levels and the RTL idle bench. For
+the 1.20 GHz grade it runs the lock and design checks of both levels and
+the early sign-off run on its slice placed at 833 ps on the updated kit.
+For release 1.4 it runs the metal-only ECO configurations' lock, design
+and bench checks with the patched benches at both levels. That makes 20
+steps in all. The grade's benches, its top's layout and everything after
+placement stay out of CI, and so do the metal-only ECO's layouts, which
+start from the routed base: they need the grade's routed slice and take
+well over the 20 minutes CI aims at. ``make signoff`` runs them. CI
+passed its 20 steps in 18 minutes 14 seconds on 15 cores on commit
+49b1ca7, with an empty HOME, beside the Release 1.4 run (r32).
+
+Targets and results as listed at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 1.4 the README listed the targets with the figures below.
+Figures come from the runs in runs/: r22 to r24 on commit 1c6b3b4, the
+others as named, all on the RTL of commit 44daf7a (the slice's pressure
+threshold from commit 75a2e96). Every figure that rests on the staging
+macro's typical-only Liberty view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 40 10 16
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - State
+   * - Core clock at SS, 0.63 V, 100 C
+     - 943 ps
+     - setup +152.1 ps slice, +104.0 ps top (sign-off); +94.6 ps flat
+     - r23, r22
+     - met at both levels and flat
+   * - Hold at SS and FF
+     - 8 ps uncertainty
+     - +9.3 ps slice, +9.7 ps top (sign-off); +9.5 ps flat; hand-off
+       models +9.5 ps slice and +10.9 ps top at FF without driving cells
+     - r23, r22
+     - met
+   * - APB clock
+     - 10 ns, asynchronous
+     - crossings bounded by 943 ps, listed and checked
+     - r24
+     - met
+   * - Scan shift
+     - 10 ns, full scan
+     - 4 chains a slice (1,493 and 1,494 flops), 4 at the top (1,727 to
+       1,730 and 141); shift simulation of all 36 chains passes before
+       and after the ECO; shift mode flat +381.2 ps setup
+     - r22
+     - met
+   * - Port budgets
+     - 425 ps ``elem_``, 380 ps ``l2_``, 5 ns ``apb_``
+     - sign-off's sdc and slack checks pass; a buffer at every port
+     - r24
+     - met
+   * - Clock insertion
+     - 600 ps
+     - 427.0 ps, flat over 53,048 clock pins
+     - r22
+     - met
+   * - Clock skew across partitions
+     - 100 ps
+     - 32.4 ps flat
+     - r22
+     - met
+   * - Latency to the staging write
+     - 8 edges
+     - 7 edges first wave, 8 second wave (``check-latency``)
+     - r22
+     - met
+   * - CAM search and allocate
+     - one cycle
+     - in one cycle, within the slice's setup slack
+     - r08
+     - met
+   * - Throughput
+     - 8 elements a cycle
+     - ``FIGURE elements_per_cycle 8.000``, also at LINES 48
+     - r04, r22
+     - met on RTL and gate level
+   * - SLVT share
+     - 28% of cells
+     - 2.63% slice, 5.82% top, 3.00% overall
+     - r22
+     - met
+   * - Slice utilization
+     - 52 to 54%
+     - 52.39% routed
+     - r22
+     - met
+   * - Channels between slices
+     - 12 um
+     - 6.372 um
+     - r22
+     - met
+   * - Static IR drop
+     - 2.2% top, 0.8% slice
+     - slice 0.45%, top 1.82% with the slices' power
+     - r24
+     - met
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - clean at both levels, the deck on a sample of 10 um windows, and
+       on two further draws of each level
+     - r24
+     - met
+   * - Cells
+     - 26,000 a slice, 16,000 top, about 224,000
+     - routed standard cells 24,281 a slice and 25,507 top (219,755 in
+       all); synthesis 21,997 and 15,208
+     - r22
+     - placed and routed; the top over its estimate by port, repair and
+       hold cells
+   * - Kit update ECO
+     - no withdrawn cell, every target at +10% wire capacitance
+     - 0 withdrawn cells at both levels; setup +144.4 ps slice,
+       +108.9 ps top, +95.9 ps flat; hold +9.8, +9.5 ps and +10.0 ps;
+       insertion 446.6 ps, skew 35.8 ps; utilization 52.83%
+     - r23, r22
+     - met
+   * - Staging macros idle in shift (release 1.2)
+     - no macro clock edge, enables low in shift; macros work from the
+       first capture edge; every target kept
+     - 0 of 144 macro clock pins toggle in the shift of all 36 chains
+       (144 of 144 in release 1.1); capture check and RTL bench pass;
+       setup +143.9 ps slice, +108.9 ps top, +95.7 ps flat; hold +9.8,
+       +9.5 and +10.0 ps; shift timed at both levels with nothing
+       unclocked; power within 0.03%
+     - r25
+     - met
+   * - 1.20 GHz grade (release 1.3)
+     - 833 ps at SS, every other target as above, same outlines and top
+       pins
+     - setup +84.2 ps slice, +19.7 ps top, +14.4 ps flat; hold +9.7,
+       +5.0, +8.1 ps; insertion 489.1 ps, skew 49.7 ps; utilization
+       53.92%; IR 0.49 and 1.98%; SLVT 6.18%; 0 top and slice pins moved;
+       idle shift, reset, latency, throughput pass
+     - r27
+     - met, both configurations SIGNOFF PASS
+   * - Spare base and metal-only ECO (release 1.4)
+     - 1 to 2% spares within 20 / 30 um, every target above; ECO on M1 to
+       M4 and V1 to V3 only
+     - base: 392 / 514 spares (1.49 / 1.79%), 16.6 / 28.1 um, setup
+       +70.9 / +16.7 / +0.9 ps, utilization 53.61%; ECO: 2 / 13 spares,
+       0 cells added or moved, V4 and M5 up unchanged, setup +70.8 /
+       +17.7 / +0.9 ps
+     - r29, r30, r32
+     - met but for the top's endpoint comparison (pending); all four
+       configurations SIGNOFF PASS under ``--release`` in r32
+
+The ``cells`` figure of the locked limits (52,000 a slice, 32,000 at the
+top) is a ceiling at twice the requirements' estimates, not the planned
+size, and against those estimates the slice synthesizes to 21,997 cells
+and the top to 15,208 (26,000 and 16,000 estimated).
+
+Work closed up to release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Specification, interface note, integration notes, constraints note,
+  model-checking note and design review table (doc/).
+- RTL of both levels, the reference model, both testbenches and the two
+  Murphi models. Every bench run passes, and the mutant and coverage
+  checks pass at both levels.
+- Both levels synthesized at full size, placed on their designed
+  floorplans, scan-stitched, clock-tree built and routed to GDS, with
+  flat timing, clock insertion and skew, latency, scan shift, SLVT share
+  and floorplan checks of the project's own.
+- The kit update ECO of both levels on their signed-off databases (Kit
+  update ECO note), its own sign-off configurations, and the own checks
+  on its final files (``make check-eco``).
+- The hand-off views before and after the ECO (sets ``frozen`` and
+  ``eco``, Hand-off views note), which pass ``make check-handoff`` and
+  ``make check-handoff-eco``.
+- Release 1.1: scan chains stitched by clock gate and ordered by clock
+  leaf, the top's gated groups balanced through their gates, hold
+  repaired on the extracted wires at the top and in its ECO, the element
+  ports' shared wires kept free of hold padding, and scan repeaters
+  spaced by slew (r22). Also the clock-group and setup-path reports, and
+  routed and hold-cell pictures of both levels before and after this
+  release (doc/images).
+- Release 1.2: the staging macros idle in scan shift, as a functional ECO
+  on the kit-updated databases (Kit update ECO note), with its review
+  (Design review), shift constraints, sign-off configurations
+  ``ssc_slice_shift_eco`` and ``ssc_top_shift_eco``, own checks (``make
+  check-shift-eco``, ``make check-shift-power``), the hand-off set
+  ``shift_eco`` and the picture ``doc/images/ssc_slice_shift_eco.png``
+  (r25).
+- Release 1.3: the 1.20 GHz grade at both levels from synthesis on the
+  updated kit (``flow/grade.mk``), with its constraints and derived slice
+  budgets (Constraints note), configurations ``ssc_slice_1200`` and
+  ``ssc_top_1200`` (SIGNOFF PASS, recorded), own checks (``make
+  check-grade``, flat timing at the top's checkpoints), pin checks
+  against release 1.2, the hand-off set ``1200`` and routed pictures of
+  both levels (r27).
+- Release 1.4: spare cells in the 1.20 GHz base (Spare cells note,
+  ``make check-grade-spares``), the specification change with its RTL
+  patch, Murphi run, review, patched benches and reference model, the
+  metal-only ECO of both levels (Kit update ECO note) with configurations
+  ``ssc_slice_1200_metal_eco`` and ``ssc_top_1200_metal_eco`` (SIGNOFF
+  PASS, recorded), ``make check-metal-eco``, hand-off sets ``1200`` with
+  spare lists and ``1200_metal_eco``, and pictures (r29, r30).
+
+Open: signoff/pending holds one row, the endpoint comparison at the top
+(``check-metal-eco-endpoints``, see What is open above), the one own check
+that release 1.4's run (r32) missed.
+
+Weaknesses at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Weaknesses seen and not yet acted on:
+
+- The 1.20 GHz grade's top has the least setup margin of the design:
+  +16.7 ps at sign-off and +0.9 ps flat on the spare base (r29, r31),
+  against +19.7 and +14.4 ps in release 1.3, on the element ports' paths
+  into the dispatch registers. Its flow reads the scan inputs' hold some
+  7 ps better than sign-off does, so its routed hold repair aims at
+  12 ps. Flat timing at the top's placement runs with ideal clocks and is
+  read without the scan port paths (r27).
+- Release 1.2's ``shift`` timing clocks the macro pins as though their
+  gates were open, which is pessimistic, and its top DEF is written again
+  by its stage, differing from release 1.1's only in the order of group
+  members, because sign-off's frozen check refuses a start that is the
+  final file itself.
+- The capture check of release 1.2 runs at slice level without a
+  read-back, and the RTL bench models the other gates with their test
+  enables held off (tests/capture, tests/idle).
+- The element inputs carry 2,425 of the top's 2,494 hold cells, one delay
+  cell for each entry load. Their budgets start at the register nearest
+  the mean arrival with no reconvergence credit, so the 5% derates alone
+  cost some 26 ps at FF. Clocking ``u_input``'s entries earlier gives the
+  same picoseconds back on its paths into ``u_network`` (r22).
+- On the extracted wires the top's gated groups stand +9.5 ps (SS) and
+  +5.5 ps (FF) after the ungated registers they feed, as in release 1.0.
+  They are balanced within 1.2 ps on the tree's placement estimate, which
+  reads the free registers' larger tree 9 ps late (r22).
+- The top's routed setup moves by tens of picoseconds with small changes
+  of scan order or tree, always on the element ports' paths into
+  ``u_dispatch``. Its setup repair aims at 150 ps to stay clear of that
+  (r22).
+- The ECO places fractional drives, which the flow bars elsewhere, to
+  keep the slice inside its utilization band, and it routes about 80% of
+  the slice's nets again. Its frozen check starts from the signed-off DEF
+  less the withdrawn instances, and its synthesized netlist is the frozen
+  one with the same replacements (r14 and r15).
+- The top's IR report gives each slice one node, at its middle.
+- The hand-off timing models carry the constraints' derates in their
+  arcs and drop path exceptions with ``-to`` or ``-through`` points, and
+  every corner's SPEF carries the same RC (Hand-off views note).
 
 Release 1.3
 -----------
@@ -138,27 +495,82 @@ What changed
 Figures against the 943 ps grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off figures, setup at SS and hold at FF, from r25 (release 1.2) and
-r27 (the grade). Flat figures are the project's own check.
+Sign-off figures, setup at SS and hold at FF, from r25 (release 1.2,
+943 ps) and r27 (release 1.3, 833 ps). Flat figures, insertion, skew,
+SLVT, latency and the shift are the project's own checks.
 
-============================ ================ ================ ===========
-Figure                       943 ps (1.2)     833 ps (1.3)     Target
-============================ ================ ================ ===========
-Setup, slice                 +143.9 ps        +84.2 ps         at least 0
-Setup, top                   +108.9 ps        +19.7 ps         at least 0
-Setup, flat                  +95.7 ps         +14.4 ps         at least 0
-Hold, slice / top / flat     +9.8 / +9.5 /    +9.7 / +5.0 /    at least 0
-                             +10.0 ps         +8.1 ps
-Insertion, skew (flat)       446.6, 35.8 ps   489.1, 49.7 ps   600, 100 ps
-Power, slice                 44.64 mW         48.37 mW         --
-Power, top and slices        383.53 mW        417.76 mW        --
-Slice utilization            52.86%           53.92%           52 to 54%
-IR drop, slice / top         0.45 / 1.82%     0.49 / 1.98%     0.8 / 2.2%
-SLVT, slice / top / design   3.43% design     4.79 / 16.73 /   28%
-                                              6.18%
-Standard cells, slice / top  26,644 / 26,252  26,682 / 28,122  --
-Hold cells, slice / top      --               717 / 3,996      --
-============================ ================ ================ ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 943 ps grade (1.2)
+     - 1.20 GHz grade (1.3)
+     - Target
+   * - Core clock at SS
+     - 943 ps
+     - 833 ps
+     - --
+   * - Setup, slice / top / flat
+     - +143.9 / +108.9 / +95.7 ps
+     - +84.2 / +19.7 / +14.4 ps
+     - at least 0
+   * - Hold at FF, slice / top / flat
+     - +9.8 / +9.5 / +10.0 ps
+     - +9.7 / +5.0 / +8.1 ps
+     - at least 0
+   * - Clock insertion, skew (flat)
+     - 446.6, 35.8 ps
+     - 489.1, 49.7 ps
+     - 600, 100 ps
+   * - Latency to the staging write
+     - 7 and 8 edges
+     - 7 and 8 edges
+     - 8 edges
+   * - Throughput
+     - 8.000 elements a cycle
+     - 8.000 elements a cycle
+     - 8
+   * - Functional power, slice / top with slices
+     - 44.64 / 383.53 mW
+     - 48.37 / 417.76 mW
+     - --
+   * - IR drop, slice / top
+     - 0.45 / 1.82%
+     - 0.49 / 1.98%
+     - 0.8 / 2.2%
+   * - Slice utilization
+     - 52.86%
+     - 53.92%
+     - 52 to 54%
+   * - SLVT share, slice / top / design
+     - 3.43% design
+     - 4.79 / 16.73 / 6.18%
+     - 28%
+   * - Standard cells, slice / top
+     - 26,644 / 26,252
+     - 26,682 / 28,122
+     - --
+   * - Hold cells, slice / top
+     - --
+     - 717 / 3,996
+     - --
+   * - Macro clock pins with an edge in shift
+     - 0 of 144
+     - 0 of 144
+     - 0
+   * - Withdrawn cells
+     - 0
+     - 0
+     - 0
+   * - Top pins moved against release 1.2
+     - --
+     - 0 of 3,742
+     - 0
+   * - Slice pins moved
+     - --
+     - 0 of 469
+     - listed
 
 Latency is 7 edges for the first wave and 8 for the second, the CAM
 searches and allocates in one cycle, and the top bench reads
@@ -170,6 +582,10 @@ The release run (r28) was one ``make signoff`` of commit d039898 on a
 clean clone: all eight configurations gave SIGNOFF PASS under
 ``--release``, every own check and all four hand-off sets passed, and all
 111 recorded figures were reproduced, in 203 minutes.
+
+Routed pictures of the grade as release 1.3 built it, before the spare
+cells, are ``doc/images/ssc_top_1200_routed.png`` and
+``doc/images/ssc_slice_1200_routed.png``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -236,25 +652,74 @@ What changed
 Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off figures after the kit update (r23 for release 1.1, r25 for
-release 1.2), setup at SS and hold at FF.
+Sign-off figures after the kit update, setup at SS and hold at FF, from
+r23 (release 1.1) and r25 (release 1.2). Shift power is the project's own
+estimate (``make check-shift-power``), flat at TT and 10 ns. A target
+"within" a figure is held against release 1.1 after its ECO.
 
-============================ ============== ============== ==========
-Figure                       1.1 ECO        1.2            Target
-============================ ============== ============== ==========
-Setup, slice                 +144.4 ps      +143.9 ps      +139.4 ps
-Setup, top                   +108.9 ps      +108.9 ps      +103.9 ps
-Setup, flat (own check)      +95.9 ps       +95.7 ps       +90.9 ps
-Hold, slice / top / flat     +9.8 / +9.5 /  +9.8 / +9.5 /  +7.8 ps
-                             +10.0 ps       +10.0 ps
-Insertion, skew (flat)       446.6, 35.8 ps 446.6, 35.8 ps 600, 100 ps
-Power, slice                 44.63 mW       44.64 mW       +/-0.5%
-Power, top and slices        383.42 mW      383.53 mW      +/-0.5%
-Slice utilization            52.83%         52.86%         52 to 54%
-IR drop, slice / top         0.45 / 1.82%   0.45 / 1.82%   0.8 / 2.2%
-Macro clock pins toggling    144 of 144     0 of 144       0
-in shift
-============================ ============== ============== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.1 after the ECO
+     - 1.2
+     - Target
+   * - Setup, slice
+     - +144.4 ps
+     - +143.9 ps
+     - within 5 ps (+139.4 ps)
+   * - Setup, top
+     - +108.9 ps
+     - +108.9 ps
+     - within 5 ps (+103.9 ps)
+   * - Setup, flat (own check)
+     - +95.9 ps
+     - +95.7 ps
+     - within 5 ps (+90.9 ps)
+   * - Hold at FF, slice / top / flat
+     - +9.8 / +9.5 / +10.0 ps
+     - +9.8 / +9.5 / +10.0 ps
+     - at least +7.8 ps
+   * - Clock insertion, skew (flat)
+     - 446.6, 35.8 ps
+     - 446.6, 35.8 ps
+     - 600, 100 ps
+   * - Power, slice
+     - 44.63 mW
+     - 44.64 mW
+     - within 0.5%
+   * - Power, top with its slices
+     - 383.42 mW
+     - 383.53 mW
+     - within 0.5%
+   * - Shift power, design
+     - 73.97 mW (slice 8.85)
+     - 34.77 mW (slice 3.95)
+     - macro clock pins' share 0
+   * - Macro clock pins toggling in shift
+     - 144 of 144
+     - 0 of 144
+     - 0
+   * - Slice utilization
+     - 52.83%
+     - 52.86%
+     - 52 to 54%
+   * - IR drop, slice / top
+     - 0.45 / 1.82%
+     - 0.45 / 1.82%
+     - 0.8 / 2.2%
+   * - Standard cells, slice
+     - 26,598
+     - 26,644
+     - --
+   * - Cells added / moved / nets rerouted, slice
+     - --
+     - 46 / 0 / 84
+     - start cells kept
+
+Every target of the specification is met as in release 1.1, and every
+target of the change is met.
 
 Shift power, the project's own estimate from each netlist's activity in
 the same shift of all 36 chains, flat at TT and 10 ns (r25):
@@ -275,6 +740,9 @@ macro gates and their output nets no longer switch. The macro's
 Liberty gives its buses 6.25 mW more in both cases, which the timer
 leaves out. Both figures are estimates, since the macro has a typical
 view only.
+
+The routed slice after the shift ECO, with the new cells marked, is
+``doc/images/ssc_slice_shift_eco.png``.
 
 Weaknesses
 ~~~~~~~~~~
@@ -359,6 +827,18 @@ Every other target of release 1.0 is met as before (runs r22 to r24).
 The slice's power rises by 0.4% although it holds 1,848 fewer cells and
 2.2% less cell area; we have not broken that difference down by cell.
 
+.. image:: images/ssc_top_routed.png
+   :width: 100%
+   :alt: The routed top of release 1.1
+
+The routed top of release 1.1, before the kit update ECO: eight slices in
+two rows around the spine, the input column on the west edge, and the
+clock trunk (yellow) up the input column and along the spine to the
+slices. The routed slice is ``doc/images/ssc_slice_routed.png``, and the
+hold cells of each level in releases 1.0 and 1.1 are in
+``doc/images/ssc_slice_hold_1.0.png``, ``ssc_slice_hold_1.1.png``,
+``ssc_top_hold_1.0.png`` and ``ssc_top_hold_1.1.png``.
+
 Weaknesses
 ~~~~~~~~~~
 
@@ -387,7 +867,7 @@ own check and both hand-off sets, with every recorded figure reproduced.
 Run records are named by their number in the runs table (runs/).
 
 The design
-----------
+~~~~~~~~~~
 
 Maulstick-SSC is the scatter-store coalescer of one core. It takes
 indexed vector stores from the vector unit, up to eight elements a
@@ -402,7 +882,7 @@ merge stage and the drain engine. The design is built on ASAP7 at 943 ps
 at the slow corner.
 
 Targets and measured figures
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are sign-off's, on the ECO'd design unless the row says
 otherwise. Figures that rest on the staging macro's typical-only view
@@ -441,7 +921,7 @@ The same targets were met before the ECO: setup +134.8 ps slice and
 +91.3 ps top, hold +7.8 ps and +8.8 ps (r11, r18).
 
 The kit update ECO
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The kit withdraws every two-input XOR and XNOR cell and the lowest drive
 of each AO and OA family, and raises the capacitance of every signal
@@ -472,7 +952,7 @@ IR drop, top         1.81%             1.82%             r13, r15
 ==================== ================= ================= =========
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` and ``make handoff-eco`` write the sets ``frozen`` and
 ``eco`` of both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the
@@ -481,7 +961,7 @@ file's size and sha256. The Hand-off views note gives what each view is,
 the assumptions at the ports and the differences between the sets.
 
 Weaknesses and open items
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is open in signoff/pending. These weaknesses stay:
 
@@ -507,7 +987,7 @@ Nothing is open in signoff/pending. These weaknesses stay:
   flush marker's wave wait, which change no output at the ports (r12).
 
 Sign-off checks that were not applicable
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================ ====================================== ============================================
 Check            Configurations                         Reason
@@ -522,3 +1002,52 @@ Check            Configurations                         Reason
 ``lock``         a checkout without the shared lock     nothing to compare; it passes in the
                  folder beside it                       recorded runs
 ================ ====================================== ============================================
+
+Building earlier releases
+-------------------------
+
+The head is release 1.4, tagged ``release-1.4`` on the commit that records
+its release run. That run was made on commit 49b1ca7, and the commits
+between change only documents and records. Releases 1.3, 1.2, 1.1 and
+1.0 stay buildable from their tags. ``git clone`` the project beside the
+lock folder, check out ``release-1.3`` (commit cd8be7c), ``release-1.2``
+(commit 16399af), ``release-1.1`` (commit e9a9f52) or ``release-1.0``
+(commit 1d9b186) and run ``make signoff``. Release 1.2's RTL is release
+1.1's with the patch in eco/, and its make rebuilds release 1.1's
+databases unchanged on the way.
+
+Note that the lock gained the two limits files of the 1.20 GHz grade
+(``signoff/ssc_slice_1200.limits.toml`` and
+``signoff/ssc_top_1200.limits.toml``), so a clone of an earlier release
+fails its lock check for want of them. That is expected, because an
+earlier release is judged against the lock of its own time.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44daf7a, the last commit that changed rtl/.
+The runs of r08 to r13 call for layout changes only. From here an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. The frozen outline is the slice's 120.204 x 103.14 um die at
+53.18% utilization and the top's 527.148 x 267.300 um die (Specification,
+Floorplan). The top's die grew from 260.820 um in r13 for the port bands
+of the L2 buffers, a layout change.
+
+Repository layout
+-----------------
+
+- ``rtl/`` the RTL, one module per file, ``tb/`` the benches and
+  simulation models, and ``model/`` the reference model and the ordering
+  models.
+- ``constraints/`` the SDC of each level and grade, and ``flow/`` the
+  layout scripts and settings, with the 1.20 GHz grade's patches in
+  ``flow/grade/``, its pin tables in ``flow/pins/`` and the metal-only
+  ECO's edits in ``flow/metal_eco/``.
+- ``tools/`` the tool layer (Tools).
+- ``eco/`` the RTL patch of release 1.2's shift ECO and release 1.4's RTL
+  and bench patches.
+- ``signoff/`` the sign-off configurations, limits, pending list and
+  report excerpts, ``designs/`` the design descriptions, and ``tests/``
+  the project's own checks and case lists.
+- ``doc/`` the specification and notes, and ``runs/`` the run table and
+  records.
