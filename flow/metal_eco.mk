@@ -5,6 +5,7 @@
 # they are. The benches and the reference model of release 1.4 are
 # eco/age_lost_bench.patch applied to copies, so the locked benches serve
 # every earlier configuration unchanged.
+comma := ,
 METAL_ECO_DIR := $(BUILD)/metal_eco
 METAL_ECO_PATCH := eco/age_lost.patch
 METAL_ECO_BENCH_PATCH := eco/age_lost_bench.patch
@@ -94,7 +95,8 @@ $(eval $(call metal_eco_synthesis,ssc_top,$(METAL_ECO_TOP_RTL),$(METAL_ECO_SLICE
 # A scripted stage at each level on the routed, signed-off base: the edit
 # of flow/metal_eco/LEVEL.tcl on spare cells, the changed nets routed again
 # on their own, and the final views. The base's folders are only read.
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_lib.tcl flow/settings/metal_eco.tcl flow/edits.tcl flow/held_wiring.py
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_lib.tcl flow/settings/metal_eco.tcl flow/edits.tcl flow/held_wiring.py \
+	flow/eco_neighbours.py
 
 # $(call metal_eco_env,LEVEL,EDITS)
 metal_eco_env = $(call grade_env,$(1)) RESULTS=$(abspath $(METAL_ECO_DIR)/$(1)) \
@@ -104,21 +106,34 @@ metal_eco_env = $(call grade_env,$(1)) RESULTS=$(abspath $(METAL_ECO_DIR)/$(1)) 
 METAL_ECO_INPUTS_ssc_slice :=
 METAL_ECO_INPUTS_ssc_top := $(METAL_ECO_SLICE_VIEWS) $(METAL_ECO_SLICE_DIR)/final.gds
 
-# $(call metal_eco_stage,LEVEL)
+# The top is routed in rounds, each a stage of its own on the base: the
+# first as the slice, and each later one with keep-outs beside the
+# neighbours that the rounds before it found (flow/metal_eco.tcl). The
+# last round is the ECO.
+METAL_ECO_ROUNDS_ssc_slice :=
+METAL_ECO_ROUNDS_ssc_top := 1 2
+
+# $(call metal_eco_stage,LEVEL,FOLDER,NEIGHBOURS,NAME)
 define metal_eco_stage
-$(METAL_ECO_DIR)/$(1)/eco.sig: $(GRADE_DIR)/$(1)/11_final.odb $(METAL_ECO_INPUTS_$(1)) $(GRADE_FLOW)/ready FORCE
-	$$(call signature,$(GRADE_DIR)/$(1)/11_final.odb $(METAL_ECO_INPUTS_$(1)) flow/metal_eco/$(1).tcl \
+$(2)/eco.sig: $(GRADE_DIR)/$(1)/11_final.odb $(METAL_ECO_INPUTS_$(1)) $(3) $(GRADE_FLOW)/ready FORCE
+	$$(call signature,$(GRADE_DIR)/$(1)/11_final.odb $(METAL_ECO_INPUTS_$(1)) $(3) flow/metal_eco/$(1).tcl \
 		$(METAL_ECO_SCRIPTS) $(GRADE_COMMON) $(call grade_settings,$(1)) constraints/$(1)_$(GRADE).sdc,\
 		release=1.4 level=$(1) $(TOOL_VERSIONS))
 
-$(METAL_ECO_DIR)/$(1)/11_final.odb: $(METAL_ECO_DIR)/$(1)/eco.sig
-	@echo "release 1.4: metal-only ECO of $(1)"
-	@$(call metal_eco_env,$(1),$(1)) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/metal_eco.tcl \
-		> $(METAL_ECO_DIR)/$(1)/eco.log 2>&1 || { tail -n 30 $(METAL_ECO_DIR)/$(1)/eco.log; exit 1; }
-	@grep -h "^report: \(route\|cells\|setup\|hold\|wire\)\|^metal-only edit: \(spares\|nets\)" $(METAL_ECO_DIR)/$(1)/eco.log
+$(2)/11_final.odb: $(2)/eco.sig
+	@echo "release 1.4: metal-only ECO of $(1)$(4)"
+	@$(call metal_eco_env,$(1),$(1)) RESULTS=$(abspath $(2)) $(if $(3),ECO_NEIGHBOURS=$(abspath $(3))) \
+		$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(GRADE_FLOW)/metal_eco.tcl \
+		> $(2)/eco.log 2>&1 || { tail -n 30 $(2)/eco.log; exit 1; }
+	@grep -h "^report: \(route\|cells\|setup\|hold\|wire\|keep\|neighbours\|held\)\|^metal-only edit: \(spares\|nets\)" $(2)/eco.log
+
+$(2)/neighbours.txt: $(2)/11_final.odb
+	@test -f $$@
 endef
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call metal_eco_stage,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),\
+	$(foreach round,$(METAL_ECO_ROUNDS_$(level)),$(eval $(call metal_eco_stage,$(level),$(METAL_ECO_DIR)/$(level)/round$(round),$(if $(filter-out 1,$(round)),$(METAL_ECO_DIR)/$(level)/round$(word $(round),0 1 2 3 4)/neighbours.txt),$(comma) round $(round)))) \
+	$(eval $(call metal_eco_stage,$(level),$(METAL_ECO_DIR)/$(level),$(if $(METAL_ECO_ROUNDS_$(level)),$(METAL_ECO_DIR)/$(level)/round$(lastword $(METAL_ECO_ROUNDS_$(level)))/neighbours.txt),)))
 
 # ONE-SPARE DRY RUN OF THE TOP
 # The method on one spare at the top: flow/metal_eco/dry_ssc_top.tcl moves

@@ -20,6 +20,19 @@ source $rc_tcl
 set block [ord::get_db_block]
 set start_state [cell_state]
 
+# The base extracted as the neighbours' reference
+proc exact_extraction {spef} {
+  set extraction_args {}
+  set hook $::env(TOOL_HOOKS)/hooks/exact_extraction.tcl
+  if {[file exists $hook]} {
+    source $hook
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$extraction_args
+  write_spef $spef
+}
+set tech [ord::get_db_tech]
+exact_extraction [stage_path neighbours_0.spef]
+
 # EDIT
 # The router's session is opened ahead of the edit, which takes spare cells
 # only. Every cell is locked first, because the session otherwise removes
@@ -78,12 +91,90 @@ foreach name $eco_nets {
   }
 }
 set routed [lmap name $eco_nets {expr {$name in $kept ? [continue] : $name}}]
+set changed [open [stage_path changed_nets.txt] w]
+puts $changed [join [lsort $eco_nets] \n]
+close $changed
+
+# NEIGHBOURS
+# A changed net laid beside a net with a weak driver, such as a scan hop
+# from a flip-flop's QN, moves that net's delay by 5 to 8 ps per fF at SS.
+# After the route, the other nets' capacitance is compared with the
+# base's, and each driver's delay per fF is read from the Liberty files.
+# The nets that would move by more than the limit are written out, and
+# the next round, a session of its own on the base, keeps the changed nets
+# off the tracks beside them: keep-outs one wire wide lie on the free
+# stretches of those tracks, on the changed nets' layers, for the route
+# only. A route routed again in one session moved held nets' wiring.
+set keep_outs {}
+if {[info exists ::env(ECO_NEIGHBOURS)]} {
+  set keep_out_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [lindex [split [string map {M ""} $metal_eco_layers] -] 0]
+        && [$layer getRoutingLevel] <= $metal_eco_top_metal} {
+      lappend keep_out_layers [$layer getName]=[$layer getPitch],[$layer getWidth]
+    }
+  }
+  # No keep-out comes within a cell row of a changed net's cells, whose
+  # pins the router must still reach.
+  set pin_boxes {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach name $routed {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend pin_boxes [list [expr {[$box xMin] - $row_height}] [expr {[$box yMin] - $row_height}] \
+        [expr {[$box xMax] + $row_height}] [expr {[$box yMax] + $row_height}]]
+    }
+  }
+  foreach line [split [exec $python $::env(PROJECT_DIR)/flow/eco_neighbours.py keep-outs $base_def $::env(ECO_NEIGHBOURS) \
+      --layer {*}$keep_out_layers] \n] {
+    lassign $line layer x1 y1 x2 y2
+    set near_pin 0
+    foreach box $pin_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+        set near_pin 1
+        break
+      }
+    }
+    if {!$near_pin} {
+      lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+  }
+  set source [open $::env(ECO_NEIGHBOURS)]
+  set neighbours [split [string trim [read $source]] \n]
+  close $source
+  puts "report: keep-outs [llength $keep_outs] along [llength $neighbours] nets"
+}
+
 if {[info commands metal_eco_route] ne ""} {
   set violations [metal_eco_route $routed $metal_eco_layers $platform_dir/rcx_patterns.rules]
 } else {
   global_route -end_incremental
   detailed_route -bottom_routing_layer [lindex [split $metal_eco_layers -] 0]
   set violations [drt::detailed_route_num_drvs]
+}
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
+}
+if {$violations == 0} {
+  exact_extraction [stage_path neighbours_1.spef]
+  set liberty [concat [corner_libs SS] [string map {CORNER SS} $block_libs]]
+  set moved [exec $python $::env(PROJECT_DIR)/flow/eco_neighbours.py victims [stage_path neighbours_0.spef] \
+    [stage_path neighbours_1.spef] [stage_path changed_nets.txt] {*}$liberty --limit $metal_eco_neighbour_limit]
+  file delete [stage_path neighbours_0.spef] [stage_path neighbours_1.spef]
+  set victims [expr {[info exists neighbours] ? $neighbours : {}}]
+  set slower 0
+  foreach {net delta per_ff move} $moved {
+    puts "report: neighbour $net moves [format %+.3f $delta] fF at $per_ff ps per fF, about $move ps"
+    if {$move > 0 && $net ni $victims} {
+      lappend victims $net
+      incr slower
+    }
+  }
+  puts "report: neighbours over $metal_eco_neighbour_limit ps: [expr {[llength $moved] / 4}], $slower not kept out"
+  set names [open [stage_path neighbours.txt] w]
+  puts $names [join $victims \n]
+  close $names
 }
 foreach net $held {
   $net setDoNotTouch 0
@@ -117,9 +208,11 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
   }
 }
 write_verilog -remove_cells $physical_only [stage_path final.v]
-set changed [open [stage_path changed_nets.txt] w]
-puts $changed [join [lsort $eco_nets] \n]
-close $changed
+if {[catch {exec $python $::env(PROJECT_DIR)/flow/eco_neighbours.py held $base_def [stage_path final.def] \
+    [stage_path changed_nets.txt]} result]} {
+  fail "metal-only ECO: $result"
+}
+puts "report: $result"
 
 # GDS
 set gds_tech $platform_dir/KLayout/asap7.lyt
