@@ -167,9 +167,7 @@ ci:
 # four sets; then release 1.4: the metal-only ECO of the grade's spare
 # base at each level with its two whole runs, its trial, the top's
 # one-spare dry run, setup paths, the spares it left (which its hand-off
-# set lists) and hand-off set. check-metal-eco runs last, since its
-# endpoint comparison fails at the top (signoff/pending) and would stop
-# the recipe.
+# set lists) and hand-off set, and last the ECO's own checks.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
