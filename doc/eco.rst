@@ -241,8 +241,22 @@ New nets, nets that lost a pin and nets whose wiring stays on M4 and
 below lose their wiring and are routed anew on M2 to M4. A net that only
 gained pins and runs above M4 keeps its wiring and gets branches to its
 new pins. The stage fails if a cell was added, removed, moved or resized,
-or if the route leaves a violation, and writes the changed nets beside
-the views.
+or if the route leaves a violation or any held net's wiring differs from
+the base's DEF, and writes the changed nets beside the views.
+
+A changed net laid beside a net with a weak driver slows that net. The
+only scan flip-flop, SDFHx1, drives QN with 6.15 ps per fF at SS, and a
+scan hop from QN has no buffer, so 0.2 to 0.4 fF of new load moved two
+hops by 2 ps and more (r33). After its route the stage compares every
+other net's capacitance with the base's, prices the change with the
+driver's delay per fF from the slow Liberty files, and lists the nets over
+0.8 ps. The top is routed in three rounds, each a stage of its own on the
+base (``build/metal_eco/ssc_top/round1``, ``round2``, then the ECO). A
+later round puts keep-outs one wire wide on the free stretches of the
+tracks beside each net that the rounds before it listed, on M2 to M4 and
+for the route only, and keeps them a cell row clear of the changed nets'
+cells. A second route in one session moved two held nets' wiring, which
+is why each round starts from the base. The slice takes one round.
 
 Checks
 ~~~~~~
@@ -262,7 +276,8 @@ input onto the ERR_STATUS write strobe and leaves its output open, so the
 logic stays the base's. It then runs the frozen, slack, routing and
 equivalence checks on a copy of the top ECO's configuration pointed at
 that layout and at the base's design. This dry run was made after the
-top's ECO, not before it (runs, r31). ``make signoff`` does not run it.
+top's ECO, not before it (runs, r31). ``make signoff`` runs it after the
+ECO's two whole runs.
 
 ``make metal-eco-setup-paths`` writes the five worst setup paths of each
 level and flat after the ECO, beside ``make grade-setup-paths`` for the
@@ -276,3 +291,12 @@ at SS for setup and FF for hold, base and ECO, on their own extracted
 wires. Every endpoint that no changed net reaches must keep its slack
 within 2 ps, and every endpoint must keep 0 or more. The endpoints that
 the edit reaches are listed with both slacks.
+
+The port budgets count from the register whose clock arrival lies
+nearest the tree's mean, and a few tenths of a picosecond of arrival
+change can make another register the reference, with another common
+clock path. At the top this moved two scan outputs by 23 ps with their
+paths unchanged (r30). The check therefore times the ECO against the
+base's reference registers, from a copy of the constraints that names
+them, and judges that timing. It also times the ECO against its own, and
+lists every endpoint whose slack depends on the choice with both figures.
