@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 closes the one own check that release 1.4 missed, the
+comparison of endpoint slack between the 1.20 GHz spare base and its
+metal-only ECO at the top, and brings the README and the run records into
+a shorter form. The RTL, the constraints, both grades' base layouts, the
+943 ps grade's ECOs, the slice's metal-only ECO and every sign-off
+configuration are those of release 1.4. Only the top's metal-only ECO is
+routed again.
+
+Release 1.4.1 is signed off. Its release run, one ``make signoff`` of
+commit 37148d3 on a clean clone with an empty build folder (r33), took
+178 minutes 10 seconds with ``THREADS=8`` and ``SIGNOFF_JOBS=14`` and
+ended with exit code 0. All ten configurations gave SIGNOFF PASS under
+``--release``, all five hand-off sets and every own check passed, 137 of
+the 139 recorded figures came out equal, and the final DEFs and netlists
+are byte for byte those of the working build. The two other figures are
+the top metal-only ECO's, which were recorded again. The clone lay
+outside the folder of the locked limits, so its lock checks were not
+applicable. ``signoff lock`` and the lock check of every configuration,
+run apart on the same files, passed. CI passed its 20 steps in 17 minutes
+30 seconds on commit 37148d3. The commits after it change only documents
+and records.
+
+What changed
+~~~~~~~~~~~~
+
+- ``check-metal-eco-endpoints`` times the ECO against the port budgets'
+  reference registers chosen on the base, from a copy of the constraints
+  that names them, and lists every endpoint whose slack depends on the
+  choice under each layout's own registers too. At release 1.4 a 0.4 ps
+  change of clock arrivals had picked another register and moved
+  ``scan_out[32]`` and ``[33]`` by 23 ps with identical paths (r30, r33).
+- The metal-only ECO stage prices every other net's change of capacitance
+  after its route with the driver's delay per fF, and fails if a held
+  net's wiring differs from the base's. The top is routed in three rounds,
+  each later one with keep-outs beside the weak-driver nets that the rounds
+  before it slowed (Kit update ECO note, Metal-only ECO). The two scan
+  hops that moved 2.1 and 2.5 ps are driven straight from SDFHx1's QN, at
+  6.15 ps per fF (r33).
+- The README keeps the design, one picture, the targets and the status.
+  The release-against-release tables moved here.
+- Each run record is a file of its own in runs/, and runs/README.rst keeps
+  the table and an index.
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the top's metal-only ECO changes. Sign-off figures, setup at SS and
+hold at FF, and the endpoint comparison at SS (r30, r33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.4
+     - 1.4.1
+     - Target
+   * - Top ECO setup, hold
+     - +17.7, +8.4 ps
+     - +17.6, +8.4 ps
+     - at least 0
+   * - Top ECO wire length
+     - 563,129 um
+     - 563,133 um
+     - --
+   * - Top ECO nets routed again, cells changed
+     - 29, 0
+     - 29, 0
+     - --, 0
+   * - Largest move through no changed net, top, SS / FF
+     - +23.71 / +1.07 ps
+     - -1.81 / +1.19 ps
+     - within 2 ps
+   * - The same, slice, SS / FF
+     - -1.08 / +0.36 ps
+     - -1.08 / +0.36 ps
+     - within 2 ps
+   * - Largest port move under each layout's own reference registers, top, SS
+     - +23.71 ps
+     - -5.27 ps
+     - listed only
+
+The top ECO's power (409.65 mW), IR drop (1.94%) and flat figures are
+unchanged.
+
+What is open
+~~~~~~~~~~~~
+
+signoff/pending is empty. The weaknesses that release 1.4 listed stay,
+among them the flat setup of +0.9 ps, the top's 514 spares against about
+420 planned, and the top's dry run made after its ECO. The keep-outs rest
+on an estimate of each net's delay change from its capacitance, and the
+comparison, not the estimate, judges the result. One neighbour of the
+final route, ``_12831_``, still sits at the estimate's 0.8 ps, and the
+largest endpoint move at the top is 1.81 ps against 2 ps (r33).
+
 Release 1.4
 -----------
 

@@ -118,6 +118,11 @@ r30 metal ECO top, sign-off        final      see r30   0         see r30    -- 
 r30 metal ECO flat                 final      +0.9      0         +8.5 (FF)  --           --     --
 r31 metal ECO top, one-spare dry   final      +16.7     0         +8.4 (FF)  --           --     1 spare
 r32 make signoff, Release 1.4      final      as r25-31 0         as r25-31  --           0      --
+r33 metal ECO top, round 1         11_final   +13.7     0         +8.5 (FF)  none         --     14 nets over
+r33 metal ECO top, round 2         11_final   +13.6     0         +8.5 (FF)  none         --     1 net over
+r33 metal ECO top, round 3 (ECO)   11_final   +13.6     0         +8.5 (FF)  none         --     1 net over
+r33 metal ECO top, sign-off        final      +17.6     0         +8.4 (FF)  --           0      12 spares
+r33 make signoff, Release 1.4.1    final      as r25-33 0         as r25-33  --           0      --
 === ============================== ========== ========= ========= ========== ============ ====== =============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
@@ -139,7 +144,10 @@ The r22 rows are builds on the flows named in its record, the last six
 on the flow of commit 1c6b3b4, which r23 and r24 read too. The r25 rows
 are the shift ECO on the kit update ECO's databases of that build, on the
 flow of commit 8f62634. The r27 rows are the 1.20 GHz grade (833 ps) on
-the flows between commits 308093e and d229e47, as its record says.
+the flows between commits 308093e and d229e47, as its record says. The
+r33 round rows are the ECO stage's own figures on its extraction, and
+their last column counts the neighbours that the round's route slowed by
+more than 0.8 ps on the stage's estimate.
 
 Records
 -------
@@ -176,3 +184,4 @@ Records
 - `r30 <r30.rst>`_: the metal-only ECO
 - `r31 <r31.rst>`_: setup paths before and after the metal-only ECO, and the top's dry run
 - `r32 <r32.rst>`_: the Release 1.4 run
+- `r33 <r33.rst>`_: the top's endpoint comparison, and the Release 1.4.1 run
