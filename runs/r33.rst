@@ -144,7 +144,10 @@ at 07:29:58 and ended with exit code 0 after 178 min 10 s.
   route: setup 0.017691 to 0.017628 ns and wire length 563,129 to
   563,133 um. Those rows were then written again by a whole run of
   ``signoff run signoff/ssc_top_1200_metal_eco.toml --record`` on the
-  working build, whose files are byte for byte the release build's.
+  working build, whose files are byte for byte the release build's. That
+  run gave ``SIGNOFF PASS ssc_top_1200_metal_eco: 30 passed; not
+  applicable: antenna, rebuilt, faults, record``, its lock check among
+  the passed.
 - The final DEF and netlist of every level and ECO, the top's two rounds
   and the dry run included (26 files), are byte for byte the working
   build's.

@@ -106,10 +106,10 @@ ssc_top_1200_metal_eco,hold_slack_ns,0.008353
 ssc_top_1200_metal_eco,max_delays_ns,0.833
 ssc_top_1200_metal_eco,period_ns,0.833
 ssc_top_1200_metal_eco,power_mw,409.65
-ssc_top_1200_metal_eco,setup_slack_ns,0.017691
+ssc_top_1200_metal_eco,setup_slack_ns,0.017628
 ssc_top_1200_metal_eco,synth_cells,15323
 ssc_top_1200_metal_eco,timed_endpoints,28708
-ssc_top_1200_metal_eco,wire_length_um,563129
+ssc_top_1200_metal_eco,wire_length_um,563133
 ssc_top_eco,bench_elements_per_cycle,8
 ssc_top_eco,cell_area_um2,4108.28
 ssc_top_eco,core_area_um2,139195
