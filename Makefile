@@ -119,6 +119,11 @@ equiv-slice-synth: $(EQ_DIR)/ssc_slice_synth/pass
 -include flow/grade.mk
 -include flow/metal_eco.mk
 
+# RELEASE 1.5
+-include flow/settle_rtl.mk
+-include flow/settle_eco.mk
+-include tests/settle_eco.mk
+
 # CONSTRAINT CHECK
 # Fails on an unconstrained endpoint or a constraint that matches nothing,
 # in the synthesis log and on the placed slice. The check needs the stitched
