@@ -144,6 +144,31 @@ handoff-1200-metal-eco:
 check-handoff-1200-metal-eco:
 	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_METAL_ECO) HANDOFF_CHECK_ARGS="--shift-enable=pins --spares"
 
+# The sets after release 1.5's settle ECO: the 943 ps product, and the
+# grade's spare base and metal-only ECO, each with the spares it left
+HANDOFF_SETTLE_ECO = HANDOFF_SET=settle_eco HANDOFF_SLICE_DIR=$(SHIFT_ECO_DIR)/ssc_slice \
+	HANDOFF_TOP_DIR=$(BUILD)/settle_eco/ssc_top HANDOFF_DB=6_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_shift_eco
+HANDOFF_1200_SETTLE_ECO = HANDOFF_SET=1200_settle_eco HANDOFF_SLICE_DIR=$(BUILD)/g1200/ssc_slice \
+	HANDOFF_TOP_DIR=$(BUILD)/settle_eco/g1200/ssc_top HANDOFF_DB=11_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_1200 \
+	HANDOFF_SPARES=$(BUILD)/settle_eco/checks/grade/spares
+HANDOFF_1200_METAL_SETTLE_ECO = HANDOFF_SET=1200_metal_settle_eco HANDOFF_SLICE_DIR=$(BUILD)/metal_eco/ssc_slice \
+	HANDOFF_TOP_DIR=$(BUILD)/settle_eco/metal/ssc_top HANDOFF_DB=11_final HANDOFF_KIT=$(KIT_UPDATE_DIR) HANDOFF_SDC_SUFFIX=_1200 \
+	HANDOFF_SPARES=$(BUILD)/settle_eco/checks/metal/spares
+.PHONY: handoff-settle-eco check-handoff-settle-eco handoff-1200-settle-eco check-handoff-1200-settle-eco
+.PHONY: handoff-1200-metal-settle-eco check-handoff-1200-metal-settle-eco
+handoff-settle-eco:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_SETTLE_ECO)
+check-handoff-settle-eco:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_SETTLE_ECO) HANDOFF_CHECK_ARGS=--shift-enable=pins
+handoff-1200-settle-eco:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_1200_SETTLE_ECO)
+check-handoff-1200-settle-eco:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_1200_SETTLE_ECO) HANDOFF_CHECK_ARGS="--shift-enable=pins --spares"
+handoff-1200-metal-settle-eco:
+	@$(MAKE) --no-print-directory handoff $(HANDOFF_1200_METAL_SETTLE_ECO)
+check-handoff-1200-metal-settle-eco:
+	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_1200_METAL_SETTLE_ECO) HANDOFF_CHECK_ARGS="--shift-enable=pins --spares"
+
 # Builds nothing: the check reads the set as it stands
 check-handoff:
 	@python3 tests/handoff/check.py $(HANDOFF_DIR) ssc_slice ssc_top $(HANDOFF_CHECK_ARGS)
@@ -157,3 +182,5 @@ help::
 	@echo "  handoff-shift-eco, check-handoff-shift-eco  the same for the set after the shift ECO"
 	@echo "  handoff-1200, check-handoff-1200  the same for the 1.20 GHz grade, with its spare lists"
 	@echo "  handoff-1200-metal-eco, check-handoff-1200-metal-eco  the same after the metal-only ECO, with the spares left"
+	@echo "  handoff-settle-eco, handoff-1200-settle-eco, handoff-1200-metal-settle-eco, and check- of each"
+	@echo "                            the sets after the settle ECO of the 943 ps product and of the grade's two layouts"
