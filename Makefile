@@ -172,7 +172,9 @@ ci:
 # four sets; then release 1.4: the metal-only ECO of the grade's spare
 # base at each level with its two whole runs, its trial, the top's
 # one-spare dry run, setup paths, the spares it left (which its hand-off
-# set lists) and hand-off set, and last the ECO's own checks.
+# set lists) and hand-off set, and the ECO's own checks; last release
+# 1.5: the settle ECO of the 943 ps product's top and of the grade's two
+# tops, their three whole runs, own checks and hand-off sets.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
@@ -206,3 +208,10 @@ signoff:
 	bash tests/xcheck/run.sh
 	bash tests/reset/run.sh
 	$(MAKE) check-metal-eco
+	$(MAKE) settle-eco
+	signoff run signoff/ssc_top_settle_eco.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_top_1200_settle_eco.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/ssc_top_1200_metal_settle_eco.toml --release -j $(SIGNOFF_JOBS)
+	$(MAKE) check-settle-eco
+	$(MAKE) handoff-settle-eco handoff-1200-settle-eco handoff-1200-metal-settle-eco
+	$(MAKE) check-handoff-settle-eco check-handoff-1200-settle-eco check-handoff-1200-metal-settle-eco

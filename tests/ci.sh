@@ -91,9 +91,21 @@ metal_eco_group() {
     --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_top_1200_metal_eco-function"
 }
 
+# Release 1.5: the settle ECO's lock, descriptions and patched benches of
+# the three tops. Its layouts start from the signed-off databases and stay
+# out.
+settle_eco_group() {
+  step settle settle-eco-top-function signoff_partial signoff/ssc_top_settle_eco.toml \
+    --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_top_settle_eco-function"
+  step settle settle-eco-grade-top-function signoff_partial signoff/ssc_top_1200_settle_eco.toml \
+    --only lock,design -j 2 --out "$OUT/signoff/ssc_top_1200_settle_eco-function"
+  step settle settle-eco-metal-top-function signoff_partial signoff/ssc_top_1200_metal_settle_eco.toml \
+    --only lock,design,bench -j 2 --out "$OUT/signoff/ssc_top_1200_metal_settle_eco-function"
+}
+
 # The patched RTL, the updated kit and the grade's descriptions are shared
 # by the groups below, so they are written once before the groups start.
-step prepare shared-inputs make shift-eco-rtl kit-update grade-designs metal-eco-rtl
+step prepare shared-inputs make shift-eco-rtl kit-update grade-designs metal-eco-rtl settle-eco-rtl
 
 slice_function &
 top_function &
@@ -101,13 +113,14 @@ layout_group &
 shift_eco_group &
 grade_group &
 metal_eco_group &
+settle_eco_group &
 wait
 
 cat "$OUT"/prepare.result "$OUT"/slice.result "$OUT"/top.result "$OUT"/layout.result "$OUT"/shift.result "$OUT"/grade.result \
-  "$OUT"/metal.result 2>/dev/null
+  "$OUT"/metal.result "$OUT"/settle.result 2>/dev/null
 passed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^PASS")
 failed=$(cat "$OUT"/*.result 2>/dev/null | grep -c "^FAIL")
-expected=20
+expected=23
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps did not run, after a failed step before them"
