@@ -51,19 +51,26 @@ $(PICTURE_DIR)/%_1200_metal_eco.png: export CHANGED_NETS = $(abspath $(BUILD)/me
 $(PICTURE_DIR)/%_1200_metal_eco.png: $(BUILD)/metal_eco/%/final.def flow/picture.tcl
 	$(call picture,$*,metal_eco)
 
-# The 943 ps top as handed off, after the kit update ECO and the shift ECO,
-# small enough for the README
+# The grade's metal-only ECO with the settle edit of release 1.5, with the
+# nets that both edits changed from the spare base
+$(PICTURE_DIR)/ssc_top_1200_metal_settle_eco.png: PICTURE_VIEWS = $(BUILD)/metal_eco/ssc_slice/views
+$(PICTURE_DIR)/ssc_top_1200_metal_settle_eco.png: export CHANGED_NETS = $(abspath $(BUILD)/settle_eco/metal/ssc_top/changed_from_base.txt)
+$(PICTURE_DIR)/ssc_top_1200_metal_settle_eco.png: $(BUILD)/settle_eco/metal/ssc_top/final.def flow/picture.tcl
+	$(call picture,ssc_top,metal_eco)
+
+# The 943 ps top as handed off, after the kit update, shift and settle
+# ECOs, small enough for the README
 PICTURE_WIDTH_readme := 1000
 $(PICTURE_DIR)/ssc_top_readme.png: PICTURE_VIEWS = $(BUILD)/shift_eco/ssc_slice/views
 $(PICTURE_DIR)/ssc_top_readme.png: PICTURE_WIDTH_ssc_top = $(PICTURE_WIDTH_readme)
-$(PICTURE_DIR)/ssc_top_readme.png: $(BUILD)/shift_eco/ssc_top/final.def flow/picture.tcl
+$(PICTURE_DIR)/ssc_top_readme.png: $(BUILD)/settle_eco/ssc_top/final.def flow/picture.tcl
 	$(call picture,ssc_top,routed)
 
 ROUTED_PICTURES := $(foreach level,ssc_slice ssc_top,$(PICTURE_DIR)/$(level)_routed.png \
 	$(PICTURE_DIR)/$(level)_hold_$(PICTURE_TAG).png $(PICTURE_DIR)/$(level)_1200_routed.png) \
 	$(PICTURE_DIR)/ssc_slice_shift_eco.png \
 	$(foreach level,ssc_slice ssc_top,$(PICTURE_DIR)/$(level)_1200_spares.png $(PICTURE_DIR)/$(level)_1200_metal_eco.png) \
-	$(PICTURE_DIR)/ssc_top_readme.png
+	$(PICTURE_DIR)/ssc_top_1200_metal_settle_eco.png $(PICTURE_DIR)/ssc_top_readme.png
 
 .PHONY: routed-pictures
 routed-pictures: $(ROUTED_PICTURES)
