@@ -300,3 +300,80 @@ paths unchanged (r30). The check therefore times the ECO against the
 base's reference registers, from a copy of the constraints that names
 them, and judges that timing. It also times the ECO against its own, and
 lists every endpoint whose slack depends on the choice with both figures.
+
+Settle ECO (release 1.5)
+------------------------
+
+After a core reset the error sender waits 16 cycles before its first
+transfer. The input stage marked an error event that arrived in that
+window as status bits alone, as if an earlier event were still crossing,
+so the first error after a core reset lost its details, and a second one
+merged into it. Release 1.5 takes no beat until the sender has settled:
+``ssc_handshake_send`` gets a ``settled`` output, and the top gates the
+input stage's accept enable with it. ``elem_ready`` then rises at the
+23rd edge after ``rst_n`` rises instead of the seventh. The RTL change is
+``eco/error_settle.patch``, which touches only ``ssc_top`` and
+``ssc_handshake_send`` and applies to copies of release 1.2's RTL (the
+943 ps product and the grade's spare base) and of release 1.4's (the
+grade's metal-only ECO). The bench patches ``eco/error_settle_bench.patch``
+and ``eco/error_settle_lost_bench.patch`` add the test ``reset_error`` to
+copies of the two top benches. Only the top changes, so every slice keeps
+its layout and views.
+
+Each product's top takes the change as a stage on its signed-off
+database (``flow/settle_eco.mk``), with the edit's nets named as in that
+database's netlist and checked against their drivers before the first
+move:
+
+=================== ============================================================
+Top                 Edit
+=================== ============================================================
+943 ps product      A new NAND2 of ``u_flush.state_q[1]``'s QN and the AND5 that
+                    reads "out of reset and settled" from the settle count drives
+                    the B input of the OR3 ahead of ``elem_ready_q``, in place of
+                    the old NAND2, whose two other readers keep it.
+1.20 GHz spare base A spare INV and NOR2 of group 32 form "flush idle, out of
+and metal-only ECO  reset and settled" from ``net11145`` and ``_13099_`` and take
+                    ``net11145``'s place at the AND3 ahead of ``elem_ready_q``.
+=================== ============================================================
+
+The 943 ps top has no spares. ``flow/settle_eco.tcl`` locks every cell,
+removes the fill and decap cells within 1.5 um of the OR3 (53), legalizes
+the new gate into the freed sites, routes the four changed nets on M2 to
+M4 with every other net held, and fills again. It fails if any start
+cell other than fill changed or any held net's wiring differs from the
+start's DEF. It reads the updated kit as the grade does, as a platform
+folder.
+
+The grade's two tops take the same edit through the metal-only ECO's
+stage (``flow/metal_eco.tcl``, edit ``flow/metal_eco/settle_ssc_top.tcl``),
+each in three rounds with keep-outs as the metal-only ECO's top. The
+edit reads ``_13099_``, the inverse of the settled term, because its
+wiring stays on M4 and below, while ``_13100_`` runs up to M7 and a new
+branch there would change the upper masks. It takes no spare of groups
+36 and 37, which the metal-only ECO's edit uses, because on the
+metal-only ECO a gate there made the router move held wiring. For the
+same reason the settle edit comes after the metal-only ECO's edit, not
+before it or in one session with it.
+
+Checks
+~~~~~~
+
+``signoff/ssc_top_settle_eco.toml`` starts its frozen table from the
+943 ps product's top and keeps ports, clock tree, placement, pins, pin
+order and outline. ``signoff/ssc_top_1200_settle_eco.toml`` and
+``signoff/ssc_top_1200_metal_settle_eco.toml`` start from the spare base
+and hold V4 and M5 to M9, as the metal-only ECO does. Each proves its
+netlist equal to release 1.5's RTL synthesized as its start was
+(``flow/settle_rtl.mk``) and runs release 1.5's bench, ``reset_error``
+included.
+
+``make check-settle-eco`` runs the start's routed checks on each new top
+(flat timing, SLVT share, floorplan, clock report, the shift of all 36
+chains with every staging macro idle, and at the grade the spares
+taken), the reset and latency runs on release 1.5's RTL, and the
+endpoint comparison of the metal-only ECO against each new top's start:
+the 943 ps product against the shift ECO's top, the spare base with the
+edit against the spare base, and the metal-only ECO with the edit against
+the metal-only ECO and against the spare base, with both edits' nets as
+changed.
