@@ -19,16 +19,20 @@ Clocks
 Resets
 ------
 
-- Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for
-  at least 4 ``pclk`` cycles. Both are synchronized inside, in their own
-  domain.
+- At power-up both resets must be low together for at least 4 ``pclk``
+  cycles. After that, either reset may be applied alone, in any order:
+  ``rst_n`` for at least 16 ``clk`` cycles and ``presetn`` for at least
+  4 ``pclk`` cycles. Both are synchronized inside, in their own domain.
 - The L2 banks must share ``rst_n``. A core reset drops a two-beat
   write after beat 0, and the bank must drop it too. Each beat is a
   complete masked write, so a bank that has taken beat 0 alone holds a
   correct partial write.
 - After a core reset the coalescer uses the reset value of
-  ``DRAIN_TIMEOUT`` until the APB side has sent the programmed value
-  again, which needs ``pclk`` to run.
+  ``DRAIN_TIMEOUT`` until the next configuration transfer completes.
+  With ``pclk`` stopped, the core keeps the reset value, or takes at once
+  the value of a transfer that the stop froze.
+- After a core reset, ``elem_ready`` rises no sooner than the 23rd
+  ``clk`` edge after ``rst_n`` rises, while the error sender settles.
 
 Element bus
 -----------
@@ -55,11 +59,15 @@ L2 ports
 Hand-off views
 --------------
 
-For each level, before and after the kit update ECO: GDS, LEF (the
-partition), Liberty at the slow, typical and fast corners (the
-partition), the routed netlist, SPEF, the SDC by mode, and the pin
-order. ``make handoff`` writes them into ``build/handoff/SET/LEVEL``,
-where the set ``frozen`` is the design before the ECO, and the Hand-off
-views note describes the files and how they are made. The staging macros
+For each level of each set: GDS, LEF (the partition), Liberty at the
+slow, typical and fast corners (the partition), the routed netlist,
+SPEF, the SDC by mode, and the pin order, and in the 1.20 GHz grade's
+sets the list of spare cells. ``make handoff`` writes them into
+``build/handoff/SET/LEVEL``, and the Hand-off views note describes the
+files and how they are made. The products are the sets ``settle_eco``
+(943 ps), ``1200_settle_eco`` (the grade's spare base) and
+``1200_metal_settle_eco`` (the grade's metal-only ECO). The sets before
+them (``frozen``, ``eco``, ``shift_eco``, ``1200`` and
+``1200_metal_eco``) are written by the same rules. The staging macros
 have a typical Liberty view only, so every timing figure that rests on
 them is an estimate.

@@ -7,6 +7,10 @@ masked 256-bit beats. This note gives what is seen at the ports and
 registers of ``ssc_top`` and of the partition ``ssc_slice``. Every rule
 that a testbench needs is stated here once.
 
+Three products are built: the 943 ps product, and the 1.20 GHz grade's
+spare base and metal-only ECO. They behave alike except where this note
+names one of them.
+
 Clocks and resets
 -----------------
 
@@ -25,13 +29,16 @@ scan_out    out    36 scan chain outputs.
 =========== ====== ==========================================================
 
 Each reset passes a two-flop synchronizer in its own domain, so it is
-seen two or three edges after the pin changes, in both directions. A
-reset must be held low for at least 16 ``clk`` cycles (``rst_n``) or 4
-``pclk`` cycles (``presetn``). The two resets may be applied in any
-order or together. With ``scan_en`` low, the scan ports have no effect
-on the function.
+seen two or three edges after the pin changes, in both directions. Edges
+are counted from the first edge after the pin changes, and a level stated
+from edge N holds from just after it. At power-up both resets must be low
+together for at least 4 ``pclk`` cycles. After that, either reset may be
+applied alone, in any order, and must be held low for at least 16 ``clk``
+cycles (``rst_n``) or 4 ``pclk`` cycles (``presetn``). The crossings and
+the minimum reset lengths hold for the periods above only. With
+``scan_en`` low, the scan ports have no effect on the function.
 
-From release 1.2 the staging macros are idle while ``scan_en`` is high:
+The staging macros are idle while ``scan_en`` is high:
 no macro clock pin toggles and no macro is read or written, so shift
 draws no macro power. When ``scan_en`` falls, the macros work as in
 function from the next ``clk`` edge on, which then reads or writes a
@@ -41,21 +48,30 @@ input with 20% of the 10 ns shift period in both directions.
 The synchronizer and the reset pipeline to the slices delay a reset's
 effect. From the fifth ``clk`` edge after ``rst_n`` falls, ``elem_ready``
 and ``elem_flush_done`` are low, and from the tenth every ``l2_valid`` is
-low. They stay low until every slice has left reset: ``elem_ready`` rises
-no sooner than the seventh edge after ``rst_n`` rises. From the fifth
-``pclk`` edge after ``presetn`` falls, ``apb_pready`` and ``apb_irq`` are
-low until the reset ends. An APB access whose setup phase falls in the
-last cycle of the reset takes one wait state.
+low. They stay low until every slice has left reset. ``elem_ready`` also
+stays low until the error sender has settled, 16 cycles later, so it
+rises no sooner than the 23rd edge after ``rst_n`` rises, even where a
+flush ends sooner. From the fifth ``pclk`` edge after ``presetn`` falls,
+``apb_pready`` and ``apb_irq`` are low until the reset ends. An APB
+access whose setup phase falls in the last cycle of the reset takes one
+wait state. An access whose setup phase falls earlier in the reset ends
+after the reset, with wait states.
 
 A core reset alone:
 
 - clears every staged line, every element in flight and the flush
   state. Data that was accepted but not yet accepted at L2 is lost, and
   a two-beat write may be cut after beat 0.
+- ends the current store for the order check.
 - returns the core's copy of ``DRAIN_TIMEOUT`` to its reset value until
   the next configuration transfer completes, at most 16 ``pclk`` cycles
-  plus 8 ``clk`` cycles after the reset ends.
-- loses an error event that had not yet reached the APB domain.
+  plus 8 ``clk`` cycles after the reset ends. That transfer may be one
+  that was under way when the reset came, and carries the value that
+  TIMEOUT held when it started.
+- loses an error event that had not yet reached the APB domain. The
+  first error event after the reset is recorded with its details, and an
+  event right behind it is sent as status bits alone, as at any other
+  time.
 - leaves every APB register as it is. APB accesses complete normally
   during a core reset, and STATUS.CORE_RESET reads 1.
 
@@ -64,7 +80,9 @@ An APB reset alone:
 - returns every APB register to its reset value, and the core's copy of
   ``DRAIN_TIMEOUT`` follows within the same bound.
 - does not disturb element traffic. An error event that the core sends
-  during the APB reset is recorded after it ends.
+  during the APB reset is recorded after it ends. One that the core sends
+  before the reset acts (the fifth ``pclk`` edge after ``presetn`` falls)
+  may be recorded and then cleared by it.
 
 The L2 banks share ``rst_n`` with the coalescer.
 
@@ -121,7 +139,11 @@ at which the staging macro samples the element's word, an element
 reaches its staging line by edge 7 when its lane needs the first
 dispatch wave, and by edge 8 when it needs a second one (two elements
 of the beat for one channel). The bound holds when the slice's ingress
-queue is empty, a line is free or hit, and the channel has credit.
+queue is empty, a line is free or hit, and the channel has credit. The
+staging write cannot be seen at the ports. At ``DRAIN_TIMEOUT`` N of 1
+or more, a line holding one element, with no other line in its channel,
+raises ``l2_valid`` for beat 0 at edge N + 8, so a bank with
+``l2_ready`` high takes beat 0 at edge N + 9.
 
 Flush
 -----
@@ -138,11 +160,11 @@ Flush
 4. After the request falls, ``elem_flush_done`` stays high, and
    ``elem_ready`` low, until every slice has ended its flush. Then
    ``elem_flush_done`` falls, and ``elem_ready`` rises in the next
-   cycle.
+   cycle, except after a core reset (see Clocks and resets).
 
 A request that is high again before ``elem_flush_done`` has fallen is
 taken only after it has fallen, as a new flush. A flush with nothing
-staged completes in a few cycles.
+staged raises ``elem_flush_done`` within 8 cycles of its sampling edge.
 
 L2 write ports
 --------------
@@ -208,15 +230,19 @@ Offset Register    Access Reset        Fields
 0x000  CTRL        RW     0x0000_0000  [0] IRQ_EN
 0x004  TIMEOUT     RW     0x0000_0100  [15:0] DRAIN_TIMEOUT, in ``clk`` cycles
 0x008  STATUS      RO     see fields   [0] CORE_RESET, [1] IDLE, [2] FLUSH
-0x00C  ERR_STATUS  W1C    0x0000_0000  [0] ORDER, [1] ALIGN, [2] LOST
+0x00C  ERR_STATUS  W1C    0x0000_0000  [0] ORDER, [1] ALIGN, [2] LOST (the
+                                       grade's metal-only ECO; 0 in the others)
 0x010  ERR_INFO    RO     0x0000_0000  [7:0] INDEX, [10:8] LANE, [16] ORDER,
                                        [17] ALIGN, [31] VALID
 0x014  ERR_ADDR_LO RO     0x0000_0000  [31:0] address bits [31:0]
 0x018  ERR_ADDR_HI RO     0x0000_0000  [7:0] address bits [39:32]
 ====== =========== ====== ============ ==========================================
 
-Unlisted bits read 0. STATUS fields are synchronized copies of core
-state, read a few ``pclk`` cycles late: CORE_RESET is 1 while the core
+Unlisted bits read 0. While ERR_INFO.VALID is 0, the other ERR_INFO
+fields and ERR_ADDR keep the last recorded error (0 after an APB reset).
+STATUS fields are synchronized copies of core state. A read whose setup
+phase ends 5 ``pclk`` cycles plus 16 ``clk`` cycles or more after a
+change in the core returns it. CORE_RESET is 1 while the core
 domain is in reset (and reads 1 while ``presetn`` has just been
 released and the first sample has not arrived), IDLE is 1 when no
 element or line is held anywhere, and FLUSH is 1 while the flush
@@ -224,16 +250,18 @@ handshake is not idle.
 
 ``DRAIN_TIMEOUT`` takes any value from 0 to 65535. A line is aged once
 its age, counted in ``clk`` cycles from the edge that allocated it,
-reaches ``DRAIN_TIMEOUT``, so 0 drains every line as soon as the drain
-engine can take it. A new value reaches the core within 16 ``pclk``
-cycles plus 8 ``clk`` cycles, and applies to lines already staged.
+reaches ``DRAIN_TIMEOUT``. A new value reaches the core within 16
+``pclk`` cycles plus 8 ``clk`` cycles, and applies to lines already
+staged. In the 943 ps product and the grade's spare base, 0 drains every
+line as soon as the drain engine can take it.
 
-From release 1.4, ``DRAIN_TIMEOUT`` of 0 turns draining by age off: a
-partial line then stays staged until it is full, until fewer than 16
-lines are free, or until a flush. Software can now leave partial lines
-for a later flush to complete, which no value could do before. A value
-of 1 takes a line one cycle later than 0 did before, so an element for
-the same address two cycles behind now merges into it. The age counts
+In the grade's metal-only ECO, ``DRAIN_TIMEOUT`` of 0 turns draining by
+age off: a partial line then stays staged until it is full, until fewer
+than 16 lines are free, or until a flush. Software can leave partial
+lines for a later flush to complete, which no value can do in the other
+products. A value of 1 takes a line one cycle later than 0 does in the
+other products, so an element for the same address two cycles behind
+merges into it. The age counts
 modulo 65,536, so after a long time at 0 a change to N drains the
 oldest line within N cycles of the change, and each later line within N
 cycles of becoming the oldest. A line older than N is not always
@@ -246,19 +274,25 @@ ERR_INFO.VALID was 0: within a beat the lowest lane that has an error,
 with both of its error bits. ERR_INFO.VALID is cleared, and the next
 error is recorded, when a write leaves ERR_STATUS at zero. An error
 that arrives in the same ``pclk`` cycle as a clearing write is kept.
+An event with details in the cycle of a write that leaves ERR_STATUS at
+zero is recorded in the freed ERR_INFO and sets no LOST.
 Errors from one beat reach the APB domain as one event. Events that
 arrive while an earlier one is still crossing are sent after it as status
 bits alone, so their status bits are set and their details dropped. A
 clearing write between the two transfers therefore sees those bits set
-again. ``apb_irq`` is high
-while CTRL.IRQ_EN is 1 and ERR_STATUS is nonzero.
+again. An event reaches ERR_STATUS within 4 ``pclk`` cycles plus 4
+``clk`` cycles of its beat's acceptance when no other event is crossing,
+and within 16 ``pclk`` cycles plus 16 ``clk`` cycles in any case while
+``pclk`` runs. ``apb_irq`` is high while CTRL.IRQ_EN is 1 and ERR_STATUS
+is nonzero, and follows them one ``pclk`` cycle later.
 
-From release 1.4, ERR_STATUS.LOST says that an error event was taken
-whose details ERR_INFO does not hold, either because ERR_INFO already
-held an earlier error or because the event arrived as status bits alone.
-An event is one beat's errors, so the other faulty lanes of a recorded
-beat set no LOST. Before, software
-could not tell this from ERR_STATUS. LOST is sticky, cleared by writing
+In the grade's metal-only ECO, ERR_STATUS.LOST says that an error event
+was taken whose details ERR_INFO does not hold, either because ERR_INFO
+already held an earlier error or because the event arrived as status
+bits alone. An event is one beat's errors, so the other faulty lanes of
+a recorded beat set no LOST. In the 943 ps product and the grade's spare
+base, bit 2 reads 0, and software cannot tell a lost event from
+ERR_STATUS. LOST is sticky, cleared by writing
 1, and counts for ``apb_irq`` like the other bits. ERR_INFO is still
 freed only when a write leaves ERR_STATUS at zero, LOST included, so a
 handler must write back the value that it read. For example, two ORDER
@@ -293,8 +327,8 @@ APB access during a core reset                  Completes normally. A TIMEOUT wr
                                                 reset ends.
 APB reset during a configuration transfer       The core takes the value in transfer whole, or keeps its own,
                                                 never a mix, and then takes the reset value.
-Error event and an ERR_STATUS clear together    The new error is kept. From release 1.4 an event that is not
-                                                recorded also sets LOST again.
+Error event and an ERR_STATUS clear together    The new error is kept. In the grade's metal-only ECO an event
+                                                that is not recorded also sets LOST again.
 Two misses in consecutive cycles                They take different lines.
 Order of lines of different addresses at L2     Free.
 =============================================== =============================================================

@@ -145,10 +145,12 @@ one of these holds:
 
 - full
 - aged: it is the oldest open line and its age has reached
-  ``DRAIN_TIMEOUT`` (from release 1.4, only while ``DRAIN_TIMEOUT`` is
-  not 0), or it is the oldest open line and fewer than 16
-  lines are free (pressure eviction). A run of 16 misses then still
-  finds a line while the drain frees one every second cycle.
+  ``DRAIN_TIMEOUT`` (in the 1.20 GHz grade's metal-only ECO, only while
+  ``DRAIN_TIMEOUT`` is not 0), or it is the oldest open line and fewer
+  than 16 lines are free (pressure eviction). A run of 16 misses then
+  still finds a line while the drain frees one every second cycle. A
+  taken line counts as not free until it is freed, so pressure can take
+  one line more than it needs.
 - flushed: ``ctl_flush_req`` is high
 
 The drain takes one eligible line per two cycles: full lines first,
@@ -170,7 +172,8 @@ its allocation, which only a bank that holds ``l2_ready`` low for that
 long can cause, may be seen as young again and then waits up to one
 more wrap.
 
-Age from release 1.4. ``DRAIN_TIMEOUT`` of 0 turns draining by age off,
+Age in the metal-only ECO. The 1.20 GHz grade's metal-only ECO (release
+1.4) changes the age test. ``DRAIN_TIMEOUT`` of 0 turns draining by age off,
 because software had no setting that leaves partial lines open for a
 later flush to complete, and 65,535 cycles is not "never". With 0 a line
 drains only when it is full, under pressure or flushed. Any other value
@@ -362,7 +365,11 @@ core's copy always converges to the register. The data is held in a
 register that loads only when the request rises and has no reset, so an
 APB reset never changes it while the core may be sampling it. Error
 events cross from ``clk`` to ``pclk`` by the same handshake, sent only
-when one is pending. STATUS bits cross as levels through two-flop
+when one is pending. After a core reset the error sender waits 16 cycles
+before its first transfer, so that the APB side has seen a request that
+the reset withdrew fall before the held data changes. The input stage
+takes no beat until the sender has settled, so the first error event
+finds it idle and keeps its details. STATUS bits cross as levels through two-flop
 synchronizers. Every crossing is bounded by ``set_max_delay`` of one
 core period.
 
