@@ -146,3 +146,21 @@ its group's tie net with its output open, and every spare flip-flop has
 its clock, scan enable, scan input and scan output connected. It writes
 the spare list (instance, cell, location) that the hand-off set carries,
 and reports the spares by kind and their share of cells.
+
+Spares taken
+------------
+
+================================ ============================== =====================
+Layout                           Spares taken at the top         Left at the top
+================================ ============================== =====================
+metal-only ECO (release 1.4)     12 gates and the flip-flop of  501
+                                 group 36, a NOR3 of group 37
+spare base with the settle edit  INVx1 and NOR2x1 of group 32   512
+(release 1.5)
+metal-only ECO with the settle   both of the above              499
+edit (release 1.5)
+================================ ============================== =====================
+
+The slice's metal-only ECO took 2 spares and leaves 390. The settle edit
+changes no slice. ``make check-metal-eco`` and ``make check-settle-eco``
+write each layout's spare list for its hand-off set.
