@@ -24,7 +24,7 @@
    endtask
  
    task automatic test_reset_core();
-@@ -2254,6 +2257,148 @@
+@@ -2254,6 +2257,149 @@
      finish_traffic();
    endtask
  
@@ -34,7 +34,8 @@
 +  // offered at each delay from the first cycle in which elem_ready is high,
 +  // with a core reset for each case. The first error must keep its details
 +  // at every delay, and a second one adds status bits alone (and LOST from
-+  // release 1.4), as it does long after a reset.
++  // release 1.4), as it does long after a reset. The run reset_core makes
++  // these cases after its own, since the bench may list twelve runs only.
 +  localparam int unsigned RESET_ERROR_DELAYS = 24;
 +  localparam int unsigned RESET_ERROR_LATE = 300;
 +
@@ -173,8 +174,15 @@
    // Short run used by the four-state check
    task automatic test_xcheck();
      reset_all();
-@@ -2389,6 +2534,7 @@
-       "reset_core": test_reset_core();
+@@ -2386,9 +2532,13 @@
+       "lines":      test_lines();
+       "every_line": test_every_line();
+       "registers":  test_registers();
+-      "reset_core": test_reset_core();
++      "reset_core": begin
++        test_reset_core();
++        test_reset_error();
++      end
        "reset_apb":  test_reset_apb();
        "reset_both": test_reset_both();
 +      "reset_error": test_reset_error();

@@ -9,8 +9,10 @@ SETTLE_METAL_DIR := $(SETTLE_ECO_DIR)/metal
 SETTLE_PATCH := eco/error_settle.patch
 SETTLE_BENCH_PATCH := eco/error_settle_bench.patch
 SETTLE_LOST_BENCH_PATCH := eco/error_settle_lost_bench.patch
-SETTLE_RUNS := tests/cases/ssc_top_settle_eco_runs.txt
-SETTLE_METAL_RUNS := tests/cases/ssc_top_metal_settle_eco_runs.txt
+# The runs lists are the bases': the bench patches add the error cases after
+# a core reset to the run reset_core.
+SETTLE_RUNS := tests/cases/ssc_top_runs.txt
+SETTLE_METAL_RUNS := tests/cases/ssc_top_metal_eco_runs.txt
 SETTLE_RTL_DIR := $(SETTLE_ECO_DIR)/rtl
 SETTLE_BENCH_DIR := $(SETTLE_ECO_DIR)/bench
 SETTLE_METAL_RTL_DIR := $(SETTLE_METAL_DIR)/rtl
