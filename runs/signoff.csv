@@ -110,6 +110,34 @@ ssc_top_1200_metal_eco,setup_slack_ns,0.017628
 ssc_top_1200_metal_eco,synth_cells,15323
 ssc_top_1200_metal_eco,timed_endpoints,28708
 ssc_top_1200_metal_eco,wire_length_um,563133
+ssc_top_1200_metal_settle_eco,bench_elements_per_cycle,8
+ssc_top_1200_metal_settle_eco,cell_area_um2,4439.45
+ssc_top_1200_metal_settle_eco,core_area_um2,139195
+ssc_top_1200_metal_settle_eco,die_area_um2,140907
+ssc_top_1200_metal_settle_eco,excepted_endpoints,328
+ssc_top_1200_metal_settle_eco,exceptions,9
+ssc_top_1200_metal_settle_eco,hold_slack_ns,0.008353
+ssc_top_1200_metal_settle_eco,max_delays_ns,0.833
+ssc_top_1200_metal_settle_eco,period_ns,0.833
+ssc_top_1200_metal_settle_eco,power_mw,409.65
+ssc_top_1200_metal_settle_eco,setup_slack_ns,0.0165
+ssc_top_1200_metal_settle_eco,synth_cells,15374
+ssc_top_1200_metal_settle_eco,timed_endpoints,28708
+ssc_top_1200_metal_settle_eco,wire_length_um,563231
+ssc_top_1200_settle_eco,bench_elements_per_cycle,8
+ssc_top_1200_settle_eco,cell_area_um2,4439.45
+ssc_top_1200_settle_eco,core_area_um2,139195
+ssc_top_1200_settle_eco,die_area_um2,140907
+ssc_top_1200_settle_eco,excepted_endpoints,324
+ssc_top_1200_settle_eco,exceptions,9
+ssc_top_1200_settle_eco,hold_slack_ns,0.008353
+ssc_top_1200_settle_eco,max_delays_ns,0.833
+ssc_top_1200_settle_eco,period_ns,0.833
+ssc_top_1200_settle_eco,power_mw,411.1
+ssc_top_1200_settle_eco,setup_slack_ns,0.016725
+ssc_top_1200_settle_eco,synth_cells,15432
+ssc_top_1200_settle_eco,timed_endpoints,28706
+ssc_top_1200_settle_eco,wire_length_um,562783
 ssc_top_eco,bench_elements_per_cycle,8
 ssc_top_eco,cell_area_um2,4108.28
 ssc_top_eco,core_area_um2,139195
@@ -124,6 +152,20 @@ ssc_top_eco,setup_slack_ns,0.108908
 ssc_top_eco,synth_cells,15452
 ssc_top_eco,timed_endpoints,28666
 ssc_top_eco,wire_length_um,555844
+ssc_top_settle_eco,bench_elements_per_cycle,8
+ssc_top_settle_eco,cell_area_um2,4108.37
+ssc_top_settle_eco,core_area_um2,139195
+ssc_top_settle_eco,die_area_um2,140907
+ssc_top_settle_eco,excepted_endpoints,324
+ssc_top_settle_eco,exceptions,9
+ssc_top_settle_eco,hold_slack_ns,0.009542
+ssc_top_settle_eco,max_delays_ns,0.943
+ssc_top_settle_eco,period_ns,0.943
+ssc_top_settle_eco,power_mw,383.527
+ssc_top_settle_eco,setup_slack_ns,0.108866
+ssc_top_settle_eco,synth_cells,15446
+ssc_top_settle_eco,timed_endpoints,28666
+ssc_top_settle_eco,wire_length_um,555863
 ssc_top_shift_eco,bench_elements_per_cycle,8
 ssc_top_shift_eco,cell_area_um2,4108.28
 ssc_top_shift_eco,core_area_um2,139195
