@@ -321,3 +321,28 @@ models are the ECO's, and its spare lists hold the spares that the ECO
 left: 390 in the slice and 501 at the top (the slice's ECO took 2, the
 top's 12 gates and one flip-flop). The ECO changed only M1 to M4 and V1
 to V3, so an integrator who has the base's masks needs those eight.
+
+Sets after the settle ECO
+-------------------------
+
+Release 1.5's products have a set each, written from the settle ECO's
+final databases and checked by the matching ``check-`` target:
+
+========================== ========================================= ===================================
+Set                        Written by                                Sources
+========================== ========================================= ===================================
+``settle_eco``             ``make handoff-settle-eco``               the shift ECO's slice,
+                                                                     ``build/settle_eco/ssc_top``
+``1200_settle_eco``        ``make handoff-1200-settle-eco``          the grade's slice,
+                                                                     ``build/settle_eco/g1200/ssc_top``
+``1200_metal_settle_eco``  ``make handoff-1200-metal-settle-eco``    the metal-only ECO's slice,
+                                                                     ``build/settle_eco/metal/ssc_top``
+========================== ========================================= ===================================
+
+Each has the files, ports, pins, pin order, outline and abstract of the
+set it replaces (``shift_eco``, ``1200`` and ``1200_metal_eco``). The
+slice's files are that set's, since the settle ECO changes no slice. The
+top's netlist, DEF, GDS, SPEF and timing model are the settle ECO's. The
+grade's two sets list the spares left at the top: 512 on the spare base
+and 499 on the metal-only ECO. Both grade layouts differ from the spare
+base in M1 to M4 and V1 to V3 only.

@@ -123,6 +123,12 @@ r33 metal ECO top, round 2         11_final   +13.6     0         +8.5 (FF)  non
 r33 metal ECO top, round 3 (ECO)   11_final   +13.6     0         +8.5 (FF)  none         --     1 net over
 r33 metal ECO top, sign-off        final      +17.6     0         +8.4 (FF)  --           0      12 spares
 r33 make signoff, Release 1.4.1    final      as r25-33 0         as r25-33  --           0      --
+r34 settle ECO, 943 ps top         6_final    +102.6    0         +10.9 (FF) none         --     1 cell added
+r34 settle ECO, 943 ps sign-off    final      +108.9    0         +9.5 (FF)  --           0      4,108 um2
+r34 settle, spare base round 3     11_final   +13.6     0         +8.5 (FF)  none         --     0 nets over
+r34 settle, spare base sign-off    final      +16.7     0         +8.4 (FF)  --           0      2 spares
+r34 settle, metal ECO round 3      11_final   +13.6     0         +8.5 (FF)  none         --     0 nets over
+r34 settle, metal ECO sign-off     final      +16.5     0         +8.4 (FF)  --           0      15 spares
 === ============================== ========== ========= ========= ========== ============ ====== =============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
@@ -147,7 +153,9 @@ flow of commit 8f62634. The r27 rows are the 1.20 GHz grade (833 ps) on
 the flows between commits 308093e and d229e47, as its record says. The
 r33 round rows are the ECO stage's own figures on its extraction, and
 their last column counts the neighbours that the round's route slowed by
-more than 0.8 ps on the stage's estimate.
+more than 0.8 ps on the stage's estimate. The r34 rows are the settle ECO on the
+databases of this session's build, rebuilt from the committed RTL and
+flows; its grade rows count as the r33 rows do.
 
 Records
 -------
@@ -185,3 +193,4 @@ Records
 - `r31 <r31.rst>`_: setup paths before and after the metal-only ECO, and the top's dry run
 - `r32 <r32.rst>`_: the Release 1.4 run
 - `r33 <r33.rst>`_: the top's endpoint comparison, and the Release 1.4.1 run
+- `r34 <r34.rst>`_: the first error event after a core reset, and the settle ECO
