@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 mends the first error event after a core reset on all three
+products: the 943 ps product and the 1.20 GHz grade's spare base and
+metal-only ECO. The error sender settles for 16 cycles after a core
+reset, and an event that arrived in that window was sent as status bits
+alone, so ERR_INFO lost the first error's details, and a second event
+merged into it. The input stage now takes no beat until the sender has
+settled, so ``elem_ready`` rises at the 23rd edge after ``rst_n`` rises
+instead of the seventh. Only the top changes. Each product's top takes
+the change as an ECO on its signed-off database: one new gate at the
+943 ps top, two spare gates as a metal-only change at the grade's two
+tops (Kit update ECO note, Settle ECO). The slices, the constraints and
+every earlier configuration are those of release 1.4.1. The Interface and
+Integration notes now name the product where the products differ, state
+the power-up reset rule, and give the bounds that a testbench needs on
+errors, STATUS and latency to L2.
+
+Release 1.5 is signed off. In the working build of its session, rebuilt
+from RTL with the committed flows, each new top's configuration ran whole
+with ``--record``, and then all thirteen configurations ran under
+``--release``. Every run gave SIGNOFF PASS, and every own check of
+``make signoff`` and all eight hand-off sets passed. The steps ran one by
+one on the inputs of commit c46e682, the three new tops first, not as
+one ``make signoff`` of a clean clone (r34). CI passed its 23 steps in 19
+minutes 52 seconds on commit c55fa21.
+
+What changed
+~~~~~~~~~~~~
+
+- ``eco/error_settle.patch``: ``ssc_handshake_send`` gets a ``settled``
+  output, and the top gates the input stage's accept enable with the
+  error sender's. The patch applies to copies of release 1.2's and
+  release 1.4's RTL.
+- The bench patches add the error cases after a core reset to the run
+  ``reset_core`` (``reset_error``): one and two error beats at each delay
+  from the first ready cycle, the four error registers exact. They fail
+  at delays 0 to 12 without the RTL patch (r34).
+- Three new layouts and configurations: ``ssc_top_settle_eco``,
+  ``ssc_top_1200_settle_eco`` and ``ssc_top_1200_metal_settle_eco``, with
+  their own checks (``make check-settle-eco``) and hand-off sets.
+- Interface note: the power-up reset rule, how edges are counted, the
+  ``DRAIN_TIMEOUT`` transfer after a core reset, the products named for
+  ``DRAIN_TIMEOUT`` of 0 and for LOST, and bounds on STATUS, error events,
+  ``apb_irq``, an empty flush and a lone line's latency to L2, each from
+  a reading of the RTL and measured in simulation.
+
+Figures against release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of the tops, setup at SS and hold at FF, and the largest
+endpoint move at SS through no changed net against the layout that each
+ECO starts from (r33, r34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.4.1
+     - 1.5
+     - Target
+   * - 943 ps top setup, hold
+     - +108.9, +9.5 ps
+     - +108.9, +9.5 ps
+     - at least 0
+   * - 943 ps top cells added, nets routed again
+     - --
+     - 1, 4
+     - at most 1, 4
+   * - Spare base top setup, hold
+     - +16.7, +8.4 ps
+     - +16.7, +8.4 ps
+     - at least 0
+   * - Metal-only ECO top setup, hold
+     - +17.6, +8.4 ps
+     - +16.5, +8.4 ps
+     - at least 0
+   * - Spares left at the top, spare base / metal-only ECO
+     - 514 / 501
+     - 512 / 499
+     - --
+   * - Endpoint move, 943 ps top / spare base / metal-only ECO
+     - --
+     - -0.66 / -1.14 / -0.83 ps
+     - within 2 ps at the grade
+   * - Endpoint move, metal-only ECO against the spare base
+     - -1.81 ps
+     - -1.81 ps
+     - within 2 ps
+
+Flat timing, clock insertion and skew, SLVT share and the shift of all 36
+chains give the figures of release 1.4.1 on all three products (r34).
+
+What is open
+~~~~~~~~~~~~
+
+signoff/pending is empty. After a core reset a flush can end two cycles
+before ``elem_ready`` rises, as the Interface note now says, and the
+bench drives no handshake fast enough to check that edge. The metal-only
+ECO stage compares only the held nets' wiring with the base's, so new
+upper wiring on a changed net is caught by sign-off's frozen check alone
+(r34). The weaknesses that release 1.4.1 listed stay.
+
 Release 1.4.1
 -------------
 

@@ -104,3 +104,46 @@ The metal-only ECO's setup at the top falls from +17.6 to +16.5 ps under
 its own port budget reference registers. Timed against the base's, no
 endpoint through a net that the settle edit leaves alone moved by more
 than 0.83 ps.
+
+**Stage guard.** In a copy of the 943 ps edit that also swaps a start
+cell (``_25055_``) to its SLVT twin, the settle ECO stage fails with
+"settle ECO: cell _25055_ changed". A start cell only moved by the edit
+is put back in its place by the legalization and is not a fault.
+
+**Release sign-off.** This session's build was rebuilt from RTL: both
+grades, the kit update, shift and metal-only ECOs with the committed
+flows in 6 minutes 31 seconds (``THREADS=8``, two chains side by side),
+the settle ECO after them. The steps of ``make signoff`` then ran one by
+one on the inputs of commit c46e682, the own checks at a lower priority
+beside the sign-off runs:
+
+=============================== ============== ============== =======
+Configuration (``--release``)   Time           Verdict        Passed
+=============================== ============== ============== =======
+ssc_top_settle_eco              19 min 6 s     SIGNOFF PASS   31
+ssc_top_1200_settle_eco         18 min 33 s    SIGNOFF PASS   31
+ssc_top_1200_metal_settle_eco   18 min 58 s    SIGNOFF PASS   31
+ssc_slice                       5 min 0 s      SIGNOFF PASS   29
+ssc_slice_eco                   6 min 16 s     SIGNOFF PASS   30
+ssc_slice_shift_eco             6 min 32 s     SIGNOFF PASS   30
+ssc_slice_1200                  4 min 58 s     SIGNOFF PASS   29
+ssc_slice_1200_metal_eco        6 min 4 s      SIGNOFF PASS   30
+ssc_top_shift_eco               19 min 35 s    SIGNOFF PASS   31
+ssc_top_1200                    19 min 23 s    SIGNOFF PASS   30
+ssc_top_1200_metal_eco          21 min 43 s    SIGNOFF PASS   31
+ssc_top                         21 min 18 s    SIGNOFF PASS   30
+ssc_top_eco                     20 min 31 s    SIGNOFF PASS   31
+=============================== ============== ============== =======
+
+Every own check of ``make signoff`` passed: flat timing, SLVT, floorplans,
+clock reports, latency, LINES = 48, scan shift of both levels, the kit
+update and shift ECO checks, the grade's checks, the metal-only ECO's
+trial, dry run and checks, ``check-settle-eco``, the four-state and reset
+runs, and all eight hand-off sets with their checks. The three slice
+configurations that the new tops read had also run whole, without
+``--release``, before the new tops: each SIGNOFF PASS. CI passed its 23
+steps in 19 minutes 52 seconds on commit c55fa21, at the lowest priority
+beside a sign-off run.
+
+Not run: one ``make signoff`` of a clean clone. Its steps were run one
+by one, as above, so that the new tops' sign-off came first.

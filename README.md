@@ -11,24 +11,26 @@ at the slow corner: 943 ps (1.06 GHz) and 833 ps (1.20 GHz).
 
 ![Routed top of the 943 ps product](doc/images/ssc_top_readme.png)
 
-The 943 ps top as handed off, after the kit update ECO and the shift ECO.
-The clock trunk (yellow) runs up the input column and along the spine.
+The 943 ps top as handed off, after the kit update, shift and settle
+ECOs. The clock trunk (yellow) runs up the input column and along the
+spine.
 
 ## Targets and results
 
 Sign-off figures are setup at SS and hold at FF, as recorded by the run
-named. The Release 1.4.1 run (r33) rebuilt every level from RTL and
-reproduced 137 of the 139 recorded figures. The other two are the top
-metal-only ECO's, from its new route, and were recorded again (r33). Flat timing, insertion, skew, SLVT,
-latency, shift, spares and endpoints are the project's own checks. The
-943 ps product is the shift ECO on the kit update ECO. For the 1.20 GHz
-grade a pair reads spare base / metal-only ECO. Every figure that rests
-on the staging macro's typical-only view, such as IR drop, is an estimate.
+named. Flat timing, insertion, skew, SLVT, latency, shift, spares and
+endpoints are the project's own checks. The 943 ps product is the settle
+ECO on the shift ECO on the kit update ECO. For the 1.20 GHz grade a pair
+reads spare base / metal-only ECO, both with the settle edit. The settle
+ECO of release 1.5 (r34) changes only the top, and its own checks gave
+the flat, clock, SLVT and shift figures of r25, r29 and r30 again. Every
+figure that rests on the staging macro's typical-only view, such as IR
+drop, is an estimate.
 
 | Target | Limit | 943 ps product | 1.20 GHz grade | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, 833 ps for the grade, 28 ps setup uncertainty | setup +143.9 ps slice, +108.9 ps top, +95.7 ps flat (r25) | setup +70.9 / +70.8 ps slice, +16.7 / +17.6 ps top, +0.9 / +0.9 ps flat (r29 / r30, top ECO r33) | met |
-| Hold at SS and FF | 8 ps uncertainty | +9.8 ps slice, +9.5 ps top, +10.0 ps flat, at FF (r25) | +8.1 ps slice, +8.4 ps top, +8.5 ps flat, at FF, base and ECO (r29, r30) | met |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, 833 ps for the grade, 28 ps setup uncertainty | setup +143.9 ps slice (r25), +108.9 ps top, +95.7 ps flat (r34) | setup +70.9 / +70.8 ps slice (r29 / r30), +16.7 / +16.5 ps top, +0.9 / +0.9 ps flat (r34) | met |
+| Hold at SS and FF | 8 ps uncertainty | +9.8 ps slice (r25), +9.5 ps top, +10.0 ps flat, at FF (r34) | +8.1 ps slice (r29, r30), +8.4 ps top, +8.5 ps flat, at FF, base and ECO (r34) | met |
 | APB clock | 10 ns, asynchronous, crossings within one core period | every crossing under a 0.943 ns maximum delay (r25) | 0.833 ns (r29, r30) | met |
 | Scan shift | 10 ns, full scan, 2 ns port budget | all 36 chains shift, flat shift setup +355.8 ps (r25) | all 36 chains shift (r29, r30) | met |
 | Port budgets | 425 ps `elem_`, 380 ps `l2_`, 5 ns `apb_` | sign-off's `sdc`, `constrained` and `slack` checks pass (r25) | pass (r29, r30) | met |
@@ -43,28 +45,44 @@ on the staging macro's typical-only view, such as IR drop, is an estimate.
 | Channels between slices | 12 um at most | 6.372 um (r22) | the same outlines, top floorplan check passes (r29) | met |
 | Static IR drop | 0.8% slice, 2.2% top | 0.45% slice, 1.82% top (r25) | 0.49 / 0.48% slice, 1.94 / 1.94% top (r29 / r30) | met |
 | DRC and LVS | no marker beyond a stock block's | DRC 0 in the sampled windows, LVS passes, both levels (r25) | the same (r29, r30) | met in the deck's draw of 36 of the slice's 143 windows and 287 of the top's 1,431 (r14, r13), the rest not measured |
-| Cells | about 26,000 a slice and 16,000 top; locked ceiling 52,000 and 32,000 | 26,644 a slice, 26,252 top, 239,404 in all (r22, r25) | 26,789 a slice, 29,263 top, with the spares (r29, r30) | within the ceiling, the top over its estimate by port, repair and hold cells |
+| Cells | about 26,000 a slice and 16,000 top; locked ceiling 52,000 and 32,000 | 26,644 a slice (r22), 26,253 top with the settle ECO's gate, 239,405 in all (r34) | 26,789 a slice, 29,263 top, with the spares (r29, r30) | within the ceiling, the top over its estimate by port, repair and hold cells |
 | Kit update | no withdrawn cell, every target at +10% wire capacitance | 0 withdrawn cells, every figure above on the updated kit (r23, r25) | built on the updated kit, platform check on its LEFs passes (r29, r30) | met |
 | Macros idle in shift (release 1.2) | no macro clock edge in shift | 0 of 144 macro clock pins with an edge (r25) | 0 of 144 (r29, r30) | met |
-| Spare cells (release 1.4) | 1 to 2% of cells, within 20 um (slice) and 30 um (top) of a group | not applicable | 392 (1.49%) and 514 (1.79%), farthest cell 16.6 and 28.1 um (r29), 390 and 501 left after the ECO (r30) | met |
-| Metal-only ECO (release 1.4) | M1 to M4 and V1 to V3 only, no cell added, removed, moved or resized | not applicable | V4 and M5 to M9 unchanged, 0 cells changed, 2 and 13 spares used, 8 and 29 nets routed again (r30, r33) | met |
-| Endpoints through no changed net (release 1.4) | slack moves within 2 ps | not applicable | largest move 1.08 ps in the slice, 1.81 ps at the top, timed against the base's port budget reference registers (r33) | met |
+| Spare cells (release 1.4) | 1 to 2% of cells, within 20 um (slice) and 30 um (top) of a group | not applicable | 392 (1.49%) and 514 (1.79%), farthest cell 16.6 and 28.1 um (r29); left at the top 512 / 499, in the slice 392 / 390 (r34) | met |
+| Metal-only ECO (release 1.4) | M1 to M4 and V1 to V3 only, no cell added, removed, moved or resized | not applicable | V4 and M5 to M9 unchanged, 0 cells changed; at the top 2 / 15 spares used and 5 / 34 nets routed again, in the slice 0 / 2 and 0 / 8 (r30, r33, r34) | met |
+| Endpoints through no changed net (release 1.4) | slack moves within 2 ps | 0.66 ps after the settle ECO, not a limit for this product (r34) | largest move 1.08 ps in the slice (r33), at the top 1.14 ps on the spare base and 1.81 ps on the metal-only ECO against the spare base, timed against the base's port budget reference registers (r34) | met |
+| First error after a core reset (release 1.5) | ERR_INFO holds its details, an event right behind it is status bits alone | `reset_core` sends one and two error beats at delays 0 to 24 and 300 after `elem_ready` rises, registers exact (r34) | the same, with LOST on the metal-only ECO (r34) | met |
 
 ## Status
 
-Release 1.4.1 is signed off, and signoff/pending is empty. Its release
-run, r33, was one `make signoff` of commit 37148d3 on a clean clone: all
-ten configurations gave SIGNOFF PASS under `--release`, and every
-hand-off set and own check passed, with exit code 0. The commits after
-37148d3 change only documents and records. Release 1.4.1 closes release
-1.4's one miss, the top's endpoint comparison, by timing the ECO against
-the base's port budget registers and by routing the top's edit clear of
-the weak-driver nets that it slowed (r33). The clone lay outside the
-folder of the locked limits, so the lock check was run apart, on the same
-files, and passed.
+Release 1.5 is signed off, and signoff/pending is empty. It mends the
+first error event after a core reset on all three products, as an ECO of
+each product's top on its signed-off database (r34), and brings the
+Interface and Integration notes up to date. Its sign-off ran in the
+working build of this release's session, which was rebuilt from RTL
+with the committed flows: one whole run with `--record` of each new
+configuration, then all thirteen configurations under `--release`, each
+SIGNOFF PASS, and every own check of `make signoff` and all eight
+hand-off sets, each passing. These were the steps of `make signoff` run
+one by one on the inputs of commit c46e682, the three new tops first, not
+one `make signoff` of a clean clone (r34).
 
 Weaknesses seen and not yet acted on:
 
+- After a core reset a flush can end two cycles before `elem_ready`
+  rises, as the Interface note says. The bench allows three cycles there
+  and drives no handshake fast enough to tell (r34).
+- In the core-reset rounds of `reset_core` and `reset_both` that run
+  beside APB accesses, the bench bounds `elem_ready`'s rise only once the
+  accesses end. The error cases after a core reset time it exactly (r34).
+- The metal-only ECO stage compares only the held nets' wiring with the
+  base's. A changed net that keeps its wiring above M4 can still take new
+  wiring there, as one settle trial's did, which only sign-off's frozen
+  check would catch (r34).
+- The configurations before release 1.5 (`ssc_top`, `_eco`, `_shift_eco`,
+  `_1200`, `_1200_metal_eco`) still build and sign off the layouts that
+  the settle ECO starts from, and keep the defect that it mends. They are
+  not products.
 - The grade's flat setup is +0.9 ps (+16.7 ps at the top's sign-off), on
   the element ports' paths into the dispatch registers (r29, r31).
 - The grade's flow reads the scan inputs' hold some 7 ps better than
@@ -102,11 +120,11 @@ its figures against the release before, and the pictures.
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls with an empty HOME.
-Its 20 steps passed in 17 min 30 s on 15 cores on commit 37148d3 (r33).
+Its 23 steps passed in 19 min 52 s on 15 cores on commit c55fa21 (r34),
+at the lowest priority beside a sign-off run.
 Layout after placement stays out of CI. `make signoff` rebuilds both
-grades and their ECOs from RTL, runs all ten whole sign-off runs under
-`--release`, every own check and all five hand-off sets. The Release
-1.4.1 run (r33) took 178 min 10 s with `THREADS=8 SIGNOFF_JOBS=14`.
+grades and their ECOs from RTL, runs all thirteen whole sign-off runs
+under `--release`, every own check and all eight hand-off sets.
 
     make ci              # the landing checks
     make signoff         # both grades and their ECOs to GDS, sign-off, own checks, hand-off sets
@@ -115,6 +133,8 @@ grades and their ECOs from RTL, runs all ten whole sign-off runs under
     make shift-eco-slice shift-eco-top  # the shift ECO of release 1.2
     make grade           # the 1.20 GHz spare base of both levels, under build/g1200
     make metal-eco       # the metal-only ECO of both levels on the spare base
+    make settle-eco      # the settle ECO of the three tops (release 1.5)
+    make check-settle-eco  # its own checks and endpoint comparisons
     make routed-pictures # the pictures in doc/images
     make help            # every other target
 
