@@ -20,7 +20,8 @@ Resets
 ------
 
 - At power-up both resets must be low together for at least 4 ``pclk``
-  cycles. After that, either reset may be applied alone, in any order:
+  cycles. After that, each reset may be applied alone or with the
+  other, in any order:
   ``rst_n`` for at least 16 ``clk`` cycles and ``presetn`` for at least
   4 ``pclk`` cycles. Both are synchronized inside, in their own domain.
 - The L2 banks must share ``rst_n``. A core reset drops a two-beat

@@ -32,11 +32,12 @@ Each reset passes a two-flop synchronizer in its own domain, so it is
 seen two or three edges after the pin changes, in both directions. Edges
 are counted from the first edge after the pin changes, and a level stated
 from edge N holds from just after it. At power-up both resets must be low
-together for at least 4 ``pclk`` cycles. After that, either reset may be
-applied alone, in any order, and must be held low for at least 16 ``clk``
-cycles (``rst_n``) or 4 ``pclk`` cycles (``presetn``). The crossings and
-the minimum reset lengths hold for the periods above only. With
-``scan_en`` low, the scan ports have no effect on the function.
+together for at least 4 ``pclk`` cycles. After that, each reset may be
+applied alone or with the other, in any order, and must be held low for
+at least 16 ``clk`` cycles (``rst_n``) or 4 ``pclk`` cycles
+(``presetn``). The crossings and the minimum reset lengths hold for the
+periods above only. With ``scan_en`` low, the scan ports have no effect
+on the function.
 
 The staging macros are idle while ``scan_en`` is high:
 no macro clock pin toggles and no macro is read or written, so shift
@@ -49,10 +50,11 @@ The synchronizer and the reset pipeline to the slices delay a reset's
 effect. From the fifth ``clk`` edge after ``rst_n`` falls, ``elem_ready``
 and ``elem_flush_done`` are low, and from the tenth every ``l2_valid`` is
 low. They stay low until every slice has left reset. ``elem_ready`` also
-stays low until the error sender has settled, 16 cycles later, so it
-rises no sooner than the 23rd edge after ``rst_n`` rises, even where a
-flush ends sooner. From the fifth ``pclk`` edge after ``presetn`` falls,
-``apb_pready`` and ``apb_irq`` are low until the reset ends. An APB
+stays low until the error sender has settled, 16 cycles later. After a
+core reset ``elem_ready`` rises at the 23rd edge after ``rst_n`` rises
+(the 24th with a third synchronizer edge), or in the cycle after a flush
+ends if that is later. From the fifth ``pclk`` edge after ``presetn``
+falls, ``apb_pready`` and ``apb_irq`` are low until the reset ends. An APB
 access whose setup phase falls in the last cycle of the reset takes one
 wait state. An access whose setup phase falls earlier in the reset ends
 after the reset, with wait states.
@@ -160,7 +162,8 @@ Flush
 4. After the request falls, ``elem_flush_done`` stays high, and
    ``elem_ready`` low, until every slice has ended its flush. Then
    ``elem_flush_done`` falls, and ``elem_ready`` rises in the next
-   cycle, except after a core reset (see Clocks and resets).
+   cycle, or after a core reset at the edge that Clocks and resets
+   gives if that is later.
 
 A request that is high again before ``elem_flush_done`` has fallen is
 taken only after it has fallen, as a new flush. A flush with nothing
