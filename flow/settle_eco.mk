@@ -87,10 +87,15 @@ $(SETTLE_ECO_DIR)/%/final.def $(SETTLE_ECO_DIR)/%/final.v $(SETTLE_ECO_DIR)/%/fi
 
 SETTLE_ECO_FINAL = $(addprefix $(1)/,final.def final.v final.gds final.spef 1_synth.v)
 
+# Each target makes all that its sign-off configuration reads from this
+# release's folder: the layout's files, the patched top's synthesis and the
+# design description (flow/settle_rtl.mk) with the RTL and bench it names.
 .PHONY: settle-eco-top settle-eco-grade settle-eco-metal settle-eco
-settle-eco-top: $(call SETTLE_ECO_FINAL,$(SETTLE_ECO_TOP)) $(SETTLE_ECO_TOP)/start.def
-settle-eco-grade: $(call SETTLE_ECO_FINAL,$(SETTLE_ECO_GRADE_TOP))
-settle-eco-metal: $(call SETTLE_ECO_FINAL,$(SETTLE_ECO_METAL_TOP)) $(SETTLE_ECO_METAL_TOP)/changed_from_base.txt
+settle-eco-top: $(call SETTLE_ECO_FINAL,$(SETTLE_ECO_TOP)) $(SETTLE_ECO_TOP)/start.def \
+	$(SETTLE_ECO_DIR)/designs/ssc_top.json
+settle-eco-grade: $(call SETTLE_ECO_FINAL,$(SETTLE_ECO_GRADE_TOP)) $(SETTLE_ECO_DIR)/g$(GRADE)/designs/ssc_top.json
+settle-eco-metal: $(call SETTLE_ECO_FINAL,$(SETTLE_ECO_METAL_TOP)) $(SETTLE_ECO_METAL_TOP)/changed_from_base.txt \
+	$(SETTLE_ECO_DIR)/metal/designs/ssc_top.json
 settle-eco: settle-eco-top settle-eco-grade settle-eco-metal
 
 help::
