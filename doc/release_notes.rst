@@ -23,11 +23,13 @@ errors, STATUS and latency to L2.
 Release 1.5 is signed off. In the working build of its session, rebuilt
 from RTL with the committed flows, each new top's configuration ran whole
 with ``--record``, and then all thirteen configurations ran under
-``--release``. Every run gave SIGNOFF PASS, and every own check of
-``make signoff`` and all eight hand-off sets passed. The steps ran one by
-one on the inputs of commit c46e682, the three new tops first, not as
-one ``make signoff`` of a clean clone (r34). CI passed its 23 steps in 19
-minutes 52 seconds on commit c55fa21.
+``--release`` (r34). The release run is one ``make signoff`` of a clean
+clone of commit d4d9b15 with an empty build folder (r35): all thirteen
+configurations gave SIGNOFF PASS under ``--release``, every own check
+and all eight hand-off sets passed, and the 181 sign-off figures equal
+those recorded in r34. Commit d4d9b15 makes ``make settle-eco`` build the
+design descriptions that the three new configurations read. CI passed
+its 23 steps in 16 minutes 53 seconds on a clean clone of commit d4d9b15.
 
 What changed
 ~~~~~~~~~~~~
@@ -1210,10 +1212,17 @@ Check            Configurations                         Reason
 Building earlier releases
 -------------------------
 
-The head is release 1.4, tagged ``release-1.4`` on the commit that records
-its release run. That run was made on commit 49b1ca7, and the commits
-between change only documents and records. Releases 1.3, 1.2, 1.1 and
-1.0 stay buildable from their tags. ``git clone`` the project beside the
+The head is release 1.5. Its release run was made on commit d4d9b15
+(r35), and the commits after it change only documents and records. The
+tag ``release-1.5`` marks commit 2ef7868, which records release 1.5's
+sign-off in the working build (r34); on a clean clone of that commit
+``make signoff`` stops at the first settle ECO run, for want of the
+design description that commit d4d9b15 makes it build. Release 1.4.1's
+release run was made on commit 37148d3 (r33) and release 1.4's on commit
+49b1ca7 (r32), whose last step, the top's endpoint comparison, failed;
+their tags, ``release-1.4.1`` (commit 31f8a5a) and ``release-1.4``
+(commit 3c5c401), mark the commits that record those runs. Releases 1.3,
+1.2, 1.1 and 1.0 stay buildable from their tags. ``git clone`` the project beside the
 lock folder, check out ``release-1.3`` (commit cd8be7c), ``release-1.2``
 (commit 16399af), ``release-1.1`` (commit e9a9f52) or ``release-1.0``
 (commit 1d9b186) and run ``make signoff``. Release 1.2's RTL is release

@@ -129,6 +129,7 @@ r34 settle, spare base round 3     11_final   +13.6     0         +8.5 (FF)  non
 r34 settle, spare base sign-off    final      +16.7     0         +8.4 (FF)  --           0      2 spares
 r34 settle, metal ECO round 3      11_final   +13.6     0         +8.5 (FF)  none         --     0 nets over
 r34 settle, metal ECO sign-off     final      +16.5     0         +8.4 (FF)  --           0      15 spares
+r35 make signoff, Release 1.5      final      as r25-34 0         as r25-34  --           0      --
 === ============================== ========== ========= ========= ========== ============ ====== =============
 
 Hold is at SS up to r08's routed rows, where the sign-off row gives the
@@ -194,3 +195,4 @@ Records
 - `r32 <r32.rst>`_: the Release 1.4 run
 - `r33 <r33.rst>`_: the top's endpoint comparison, and the Release 1.4.1 run
 - `r34 <r34.rst>`_: the first error event after a core reset, and the settle ECO
+- `r35 <r35.rst>`_: the Release 1.5 run

@@ -25,7 +25,8 @@ reads spare base / metal-only ECO, both with the settle edit. The settle
 ECO of release 1.5 (r34) changes only the top, and its own checks gave
 the flat, clock, SLVT and shift figures of r25, r29 and r30 again. Every
 figure that rests on the staging macro's typical-only view, such as IR
-drop, is an estimate.
+drop, is an estimate. Release 1.5's release run (r35), one `make
+signoff` of a clean clone, gave every recorded sign-off figure again.
 
 | Target | Limit | 943 ps product | 1.20 GHz grade | State |
 |---|---|---|---|---|
@@ -58,17 +59,22 @@ drop, is an estimate.
 Release 1.5 is signed off, and signoff/pending is empty. It mends the
 first error event after a core reset on all three products, as an ECO of
 each product's top on its signed-off database (r34), and brings the
-Interface and Integration notes up to date. Its sign-off ran in the
-working build of this release's session, which was rebuilt from RTL
-with the committed flows: one whole run with `--record` of each new
-configuration, then all thirteen configurations under `--release`, each
-SIGNOFF PASS, and every own check of `make signoff` and all eight
-hand-off sets, each passing. These were the steps of `make signoff` run
-one by one on the inputs of commit c46e682, the three new tops first, not
-one `make signoff` of a clean clone (r34).
+Interface and Integration notes up to date. Its release run is one
+`make signoff` of a clean clone of commit d4d9b15 with an empty build
+folder (r35). It rebuilt every layout from RTL with the committed flows,
+ran all thirteen configurations under `--release`, each SIGNOFF PASS,
+and every own check and all eight hand-off sets, each passing, and ended
+with exit code 0 after 262 minutes. Its 181 sign-off figures equal those
+recorded in r34, and its own checks gave the flat, clock and endpoint
+figures above again. The commits after d4d9b15 change only documents and
+records.
 
 Weaknesses seen and not yet acted on:
 
+- `make settle-eco` needs the metal-only ECO's top built first: the
+  list of nets that this ECO changed, which the settle ECO of that top
+  reads, has no rule of its own, so on an empty build folder make stops
+  there. `make signoff` builds the metal-only ECO before it.
 - After a core reset a flush can end two cycles before `elem_ready`
   rises, as the Interface note says. The bench allows three cycles there
   and drives no handshake fast enough to tell (r34).
@@ -120,11 +126,12 @@ its figures against the release before, and the pictures.
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls with an empty HOME.
-Its 23 steps passed in 19 min 52 s on 15 cores on commit c55fa21 (r34),
-at the lowest priority beside a sign-off run.
+Its 23 steps passed in 16 min 53 s on 15 cores on a clean clone of
+commit d4d9b15, with no other job beside it (r35).
 Layout after placement stays out of CI. `make signoff` rebuilds both
 grades and their ECOs from RTL, runs all thirteen whole sign-off runs
-under `--release`, every own check and all eight hand-off sets.
+under `--release`, every own check and all eight hand-off sets, in
+262 minutes on 15 cores with `THREADS=8 SIGNOFF_JOBS=14` (r35).
 
     make ci              # the landing checks
     make signoff         # both grades and their ECOs to GDS, sign-off, own checks, hand-off sets
