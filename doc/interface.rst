@@ -53,11 +53,14 @@ low. They stay low until every slice has left reset. ``elem_ready`` also
 stays low until the error sender has settled, 16 cycles later. After a
 core reset ``elem_ready`` rises at the 23rd edge after ``rst_n`` rises
 (the 24th with a third synchronizer edge), or in the cycle after a flush
-ends if that is later. From the fifth ``pclk`` edge after ``presetn``
-falls, ``apb_pready`` and ``apb_irq`` are low until the reset ends. An APB
-access whose setup phase falls in the last cycle of the reset takes one
-wait state. An access whose setup phase falls earlier in the reset ends
-after the reset, with wait states.
+ends if that is later. ``elem_flush_req`` is first sampled at the
+seventh edge after ``rst_n`` rises (the eighth with a third synchronizer
+edge), so a request that falls before that edge is not taken. From the
+fifth ``pclk`` edge after ``presetn`` falls, ``apb_pready`` and
+``apb_irq`` are low until the reset ends. An APB access whose setup
+phase falls in the last cycle of the reset takes one wait state. An
+access whose setup phase falls earlier in the reset ends after the
+reset, with wait states.
 
 A core reset alone:
 
@@ -152,7 +155,8 @@ Flush
 
 ``elem_flush_req`` and ``elem_flush_done`` form a four-phase handshake.
 
-1. The request is sampled at each edge while the handshake is idle. At
+1. The request is sampled at each edge while the handshake is idle,
+   after a core reset from the edge that Clocks and resets gives. At
    the first edge at which it is high, a beat accepted at that same
    edge still belongs to the flush, and ``elem_ready`` is low from the
    next cycle on.
