@@ -78,6 +78,10 @@ Weaknesses seen and not yet acted on:
 - After a core reset a flush can end two cycles before `elem_ready`
   rises, as the Interface note says. The bench allows three cycles there
   and drives no handshake fast enough to tell (r34).
+- No case of the top bench holds the flush request past a core reset,
+  so the edge from which it is sampled again (Interface, Clocks and
+  resets) is not checked. The bench's flush model would take such a
+  request from the third edge after `rst_n` rises, not the seventh.
 - In the core-reset rounds of `reset_core` and `reset_both` that run
   beside APB accesses, the bench bounds `elem_ready`'s rise only once the
   accesses end. The error cases after a core reset time it exactly (r34).
